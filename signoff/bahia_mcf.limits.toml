@@ -48,7 +48,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [limits]
-ir_drop_pct = 2.25             # the top's share of 3% per rail; each lane holds 0.75%
+ir_drop_pct = 2.5              # the top's share of 3% per rail, bumps to the lanes' M5 pins; each lane holds 0.5%
 
 [routing]
 top_layer = "M7"
@@ -58,3 +58,8 @@ top_supply_layer = "M9"        # M8 and M9 carry power only
 [[goal]]
 figure = "bench_msps"
 min = 140.6
+
+# outline from eight lanes at 54% utilization and 10 um channels, fixed at RTL freeze (542.6 x 247.3 um)
+[[goal]]
+figure = "die_area_um2"
+max = 134900

@@ -16,7 +16,7 @@ period_ns = 0.889              # 1.125 GHz at SS, 0.63 V, 100 C
 uncertainty_ns = [0.008, 0.027]
 
 [limits]
-ir_drop_pct = 0.75             # the lane's share of 3% per rail; the top holds 2.25%
+ir_drop_pct = 0.5              # the lane's share of 3% per rail, fed at its M5 pins; the top holds 2.5%
 
 [routing]
 top_layer = "M5"
@@ -24,3 +24,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeram_256x128 = 6.0, fakeregfile_128x64 = 3.0 }
+
+# outline at 54% utilization, fixed at RTL freeze (125.6 x 98.3 um)
+[[goal]]
+figure = "die_area_um2"
+max = 12400
