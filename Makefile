@@ -14,6 +14,8 @@ include tools/pnr_top.mk
 include tools/check.mk
 include tools/eco.mk
 include checks/checks.mk
+-include eco/b1/sim.mk
+-include tools/handoff.mk
 
 .PHONY: all help ci bench-signoff early-signoff
 
@@ -61,20 +63,3 @@ signoff-lane: lane-final lane-views
 
 signoff-top: top-final
 	signoff run signoff/bahia_mcf.toml --out build/signoff/bahia_mcf
-
-# Hand-off views for chip integration
-HANDOFF := build/handoff
-
-.PHONY: handoff
-
-handoff: lane-final lane-views top-final
-	mkdir -p $(HANDOFF)/mcf_lane $(HANDOFF)/bahia_mcf
-	cp build/mcf_lane/layout/final.gds $(HANDOFF)/mcf_lane/mcf_lane.gds
-	cp build/mcf_lane/layout/final.v $(HANDOFF)/mcf_lane/mcf_lane.v
-	cp build/mcf_lane/layout/final.spef $(HANDOFF)/mcf_lane/mcf_lane.spef
-	cp build/mcf_lane/views/mcf_lane.lef build/mcf_lane/views/mcf_lane_*.lib $(HANDOFF)/mcf_lane/
-	cp constraints/mcf_lane_*.sdc constraints/mcf_lane_common.tcl $(HANDOFF)/mcf_lane/
-	cp build/bahia_mcf/layout/final.gds $(HANDOFF)/bahia_mcf/bahia_mcf.gds
-	cp build/bahia_mcf/layout/final.v $(HANDOFF)/bahia_mcf/bahia_mcf.v
-	cp build/bahia_mcf/layout/final.spef $(HANDOFF)/bahia_mcf/bahia_mcf.spef
-	cp constraints/bahia_mcf_*.sdc constraints/bahia_mcf_common.tcl $(HANDOFF)/bahia_mcf/
