@@ -65,3 +65,63 @@ flat-timing: checks/flat_timing.tcl
 	  TIMING_SDC=$(TIMING_TOP_FUNC_SDC) \
 	  TIMING_LANE_NETLIST=$(TIMING_LANE_NETLIST) TIMING_LANE_SPEF=$(TIMING_LANE_SPEF) \
 	  TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_TOP_SPEF=$(TIMING_TOP_SPEF))
+
+# Hand-off checks: XOR of revisions A and B1 through M1, and spare reports
+# The layouts are taken as they stand. The scripts fail on a missing file.
+HANDOFF_CHECKS := build/handoff/checks
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+XOR_LAYER_MAP ?= $(KIT_PLATFORM)/KLayout/asap7.lyt
+XOR_THREADS ?= 4
+XOR_LANE_FIRST ?= build/mcf_lane/layout/final.gds
+XOR_LANE_SECOND ?= build/b1/mcf_lane/layout/final.gds
+XOR_TOP_FIRST ?= build/bahia_mcf/layout/final.gds
+XOR_TOP_SECOND ?= build/b1/bahia_mcf/layout/final.gds
+
+# run_xor LEVEL FIRST SECOND
+define run_xor
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(HANDOFF_PYTHON) checks/gds_xor.py $(2) $(3) --top $(1) --layer-map $(XOR_LAYER_MAP) \
+	  --threads $(XOR_THREADS) --report $(HANDOFF_CHECKS)/xor_$(1).rpt --diff $(HANDOFF_CHECKS)/xor_$(1).gds
+endef
+
+.PHONY: xor-lane xor-top spares-lane spares-top spares-lane-b1 spares-top-b1
+
+xor-lane: checks/gds_xor.py
+	$(call run_xor,mcf_lane,$(XOR_LANE_FIRST),$(XOR_LANE_SECOND))
+
+xor-top: checks/gds_xor.py
+	$(call run_xor,bahia_mcf,$(XOR_TOP_FIRST),$(XOR_TOP_SECOND))
+
+# Share of the level's cell area and the farthest row point from a group,
+# against the plan's 2% and 30 um
+SPARE_MIN_SHARE ?= 0.02
+SPARE_MAX_DISTANCE ?= 30.0
+SPARE_CELL_LEFS := $(foreach vt,R L SL,$(KIT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_SRAM_LEFS := $(KIT_PLATFORM)/lef/fakeram_256x128.lef $(KIT_PLATFORM)/lef/fakeregfile_128x64.lef
+SPARE_LANE_DEF ?= build/mcf_lane/layout/final.def
+SPARE_TOP_DEF ?= build/bahia_mcf/layout/final.def
+SPARE_TOP_LANE_LEF ?= build/mcf_lane/views/mcf_lane.lef
+SPARE_B1_LANE_DEF ?= build/b1/mcf_lane/layout/final.def
+SPARE_B1_TOP_DEF ?= build/b1/bahia_mcf/layout/final.def
+SPARE_B1_TOP_LANE_LEF ?= build/b1/mcf_lane/views/mcf_lane.lef
+
+# run_spares LEVEL DEF LEFS REPORT
+define run_spares
+	@mkdir -p $(HANDOFF_CHECKS)
+	python3 checks/spare_report.py $(2) --level $(1) $(addprefix --lef ,$(3)) \
+	  --min-share $(SPARE_MIN_SHARE) --max-distance $(SPARE_MAX_DISTANCE) --report $(HANDOFF_CHECKS)/$(4)
+endef
+
+spares-lane: checks/spare_report.py
+	$(call run_spares,mcf_lane,$(SPARE_LANE_DEF),$(SPARE_CELL_LEFS) $(SPARE_SRAM_LEFS),spares_A_mcf_lane.rpt)
+
+spares-top: checks/spare_report.py
+	$(call run_spares,bahia_mcf,$(SPARE_TOP_DEF),$(SPARE_CELL_LEFS) $(SPARE_TOP_LANE_LEF),spares_A_bahia_mcf.rpt)
+
+spares-lane-b1: checks/spare_report.py
+	$(call run_spares,mcf_lane,$(SPARE_B1_LANE_DEF),$(SPARE_CELL_LEFS) $(SPARE_SRAM_LEFS),spares_B1_mcf_lane.rpt)
+
+spares-top-b1: checks/spare_report.py
+	$(call run_spares,bahia_mcf,$(SPARE_B1_TOP_DEF),$(SPARE_CELL_LEFS) $(SPARE_B1_TOP_LANE_LEF),spares_B1_bahia_mcf.rpt)
