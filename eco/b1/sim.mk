@@ -1,0 +1,101 @@
+# Revision B1 testbench on a patched copy of the sources
+# SIM_RUNS, SIM_ARGS_*, SIM_CELLS and SIM_PERIOD_NS come from tb/sim.mk, which
+# the top Makefile includes first.
+
+B1_TREE := build/b1/tree
+B1_BENCH := build/b1/bench
+B1_AGAINST_A := build/b1/against_a
+B1_SIM_JOBS := 4
+B1_PATCHES := eco/b1/rtl.patch eco/b1/bench.patch
+
+# Runs: every run of tb/sim.mk, then the directed B1 runs
+B1_DIRECTED_RUNS := low_clamp gap_delays
+B1_SIM_RUNS := $(SIM_RUNS) $(SIM_RUNS_B1) $(B1_DIRECTED_RUNS)
+B1_ARGS_low_clamp := +test=low_clamp +seed=10
+B1_ARGS_gap_delays := +test=gap_delays +seed=11
+
+# What each directed run prints when its check catches revision A
+B1_CATCH_low_clamp := saturated dns [IQ] is -32768
+B1_CATCH_gap_delays := gap delay:
+
+.PHONY: b1-tree b1-sim b1-sim-against-a $(addprefix b1-run-,$(B1_SIM_RUNS))
+
+# Patched copy
+# A fresh copy each time. Both patches must apply with no fuzz, so an edit of
+# rtl/ or tb/ that moves their context stops the build here.
+b1-tree: $(B1_TREE)/patched
+
+$(B1_TREE)/patched: $(B1_PATCHES) $(shell find rtl tb model -type f)
+	rm -rf $(B1_TREE) && mkdir -p $(B1_TREE)
+	cp -r rtl tb model $(B1_TREE)/
+	for patch_file in $(B1_PATCHES); do \
+	  patch -d $(B1_TREE) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch_file || exit 1; \
+	done
+	touch $@
+
+# Verilator build
+# Runs in the source folder because tb/files.f names its files from there.
+# b1_build SOURCE_FOLDER RTL_FOLDER BUILD_FOLDER
+define b1_build
+	@test -f "$(SIM_CELLS)" || { echo "cell model $(SIM_CELLS) not found, set FLOW_HOME"; exit 1; }
+	rm -rf $(3)/obj && mkdir -p $(3)
+	cd $(1) && verilator --binary --timing -j $(B1_SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module bahia_mcf_tb --Mdir $(abspath $(3))/obj -o Vbahia_mcf_tb \
+	  -f tb/files.f $(foreach part,lib macros lane top,$(wildcard $(abspath $(2))/$(part)/*.sv)) $(SIM_CELLS) \
+	  > $(abspath $(3))/build.log 2>&1 || { tail -n 20 $(abspath $(3))/build.log; exit 1; }
+endef
+
+$(B1_BENCH)/obj/Vbahia_mcf_tb: $(B1_TREE)/patched
+	$(call b1_build,$(B1_TREE),$(B1_TREE)/rtl,$(B1_BENCH))
+
+$(B1_AGAINST_A)/obj/Vbahia_mcf_tb: $(B1_TREE)/patched
+	$(call b1_build,$(B1_TREE),rtl,$(B1_AGAINST_A))
+
+# One run: passes only when its last line is BENCH PASS and no line reports a
+# failure, as in tb/sim.mk. Verilator's closing lines start with a dash.
+# b1_run BUILD_FOLDER RUN EXTRA_ARGS LOG
+define b1_run
+	mkdir -p $(1)/logs; \
+	start=$$(date +%s.%N); \
+	$(1)/obj/Vbahia_mcf_tb +verilator+quiet $(SIM_ARGS_$(2)) $(B1_ARGS_$(2)) $(3) +period_ns=$(SIM_PERIOD_NS) \
+	  > $(1)/logs/$(4).log 2>&1 || true; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	last=$$(grep -v '^- ' $(1)/logs/$(4).log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1)/logs/$(4).log; then passed=1; else passed=0; fi
+endef
+
+$(addprefix b1-run-,$(B1_SIM_RUNS)): b1-run-%: $(B1_BENCH)/obj/Vbahia_mcf_tb
+	@$(call b1_run,$(B1_BENCH),$*,,$*); \
+	if [ $$passed = 1 ]; then echo "$*: pass in $$seconds s"; \
+	else echo "$*: FAIL in $$seconds s, see $(B1_BENCH)/logs/$*.log"; grep -m 5 "BENCH FAIL" $(B1_BENCH)/logs/$*.log; exit 1; fi
+
+# Every run, even after a failure, with the failures listed at the end
+b1-sim: $(B1_BENCH)/obj/Vbahia_mcf_tb
+	@failed=""; \
+	for run in $(B1_SIM_RUNS); do \
+	  $(MAKE) --no-print-directory b1-run-$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "b1-sim: failed:$$failed"; exit 1; fi; \
+	echo "b1-sim: every run passed on the patched RTL"
+
+# Directed runs on revision A's RTL
+# Each must fail through its own check with the bench's B1 expectations, and
+# pass with +rev=a, which shows that the bench itself works on that RTL.
+b1-sim-against-a: $(B1_AGAINST_A)/obj/Vbahia_mcf_tb
+	@failed=""; \
+	$(foreach run,$(B1_DIRECTED_RUNS),\
+	$(call b1_run,$(B1_AGAINST_A),$(run),,$(run)); \
+	catches=$$(grep -c -E "BENCH FAIL .*$(B1_CATCH_$(run))" $(B1_AGAINST_A)/logs/$(run).log || true); \
+	if [ $$passed = 0 ] && [ $$catches -gt 0 ]; then \
+	  echo "$(run): fails on revision A as it must, in $$seconds s, $$catches failures from its check:"; \
+	  grep -m 1 -E "BENCH FAIL .*$(B1_CATCH_$(run))" $(B1_AGAINST_A)/logs/$(run).log; \
+	else \
+	  echo "$(run): its check did not fail on revision A, see $(B1_AGAINST_A)/logs/$(run).log"; failed="$$failed $(run)"; \
+	fi; \
+	$(call b1_run,$(B1_AGAINST_A),$(run),+rev=a,$(run)_rev_a); \
+	if [ $$passed = 1 ]; then echo "$(run) +rev=a: pass in $$seconds s"; \
+	else echo "$(run) +rev=a: FAIL in $$seconds s, see $(B1_AGAINST_A)/logs/$(run)_rev_a.log"; failed="$$failed $(run)_rev_a"; fi; \
+	) \
+	if [ -n "$$failed" ]; then echo "b1-sim-against-a: failed:$$failed"; exit 1; fi; \
+	echo "b1-sim-against-a: the B1 checks fail on revision A and the bench passes there with +rev=a"
