@@ -6,6 +6,10 @@ partition ``mcf_lane`` shows at its own ports. The testbench is written from thi
 page and from the plan. Times are counted in cycles of ``clk`` unless a line
 says ``pclk``.
 
+Revision B1 differs from revision A in two places, the saturator's low clamp
+and the history of a stream that misses samples. Both revisions are given
+wherever they differ.
+
 Numbers
 -------
 
@@ -126,6 +130,18 @@ sample number ``newest_K(s) - min(delay, DMAX(p, b))`` of its history.
   delivered in slots 0 to ``s``, minus one. Delays count valid samples, and a
   slot without a sample repeats the previous slot's history.
 
+This follows from each lane's history write pointer. In revision A the pointer
+advances, and the history is written, at every slot start, so a gap in
+``smpK_valid`` takes a place in the history as a zero. Until the gap is older
+than a tap's delay, that tap of lane K reaches one valid sample less far back,
+or reads the zero itself. In revision B1 the pointer advances, and the history
+is written, only on a valid sample, so a gap changes no tap's delay. For
+example, let stream 3 deliver samples in slots 97, 98, 99 and 101 and none in
+slot 100. For slot 101 a tap of delay 1 on lane 3 reads the zero stored for
+slot 100 on A and the sample of slot 99 on B1. For slot 100 a tap of delay 0
+reads that zero on A and again the sample of slot 99 on B1. ``LANE_COUNT`` and
+``LANE_FLAGS.MISSING`` behave alike in both revisions.
+
 Samples from before the lock (the history memory keeps its contents over a
 reset) give unspecified contributions, and so does any output of slots 0 to 31.
 
@@ -164,7 +180,8 @@ is clamped to
    DMAX(p, b) = 252 - b - floor(p / 2)
 
 so a larger delay reads the oldest sample that the range allows. For ``b = 0``
-the range is 252 at positions 0 and 1 and 249 at positions 6 and 7.
+the range is 252 at positions 0 and 1 and 249 at positions 6 and 7. Revision
+B1 has the same range, counted in valid samples.
 
 Outputs at the dns port
 -----------------------
@@ -190,6 +207,9 @@ each of I and Q is clamped to 16 bits and sign-extended to 24:
    * - otherwise
      - x
      - x
+
+On revision B1 the range is symmetric, so -32768 never appears in I or Q on a
+last board's ``dns_sum``.
 
 ``dns_valid`` follows the valid of the chain's source (``ups_valid`` through
 the alignment buffer, or the first board's own start) and is 0 while ``rst_n``
@@ -222,7 +242,7 @@ flags and the tap banks live in the clk domain and are reset by ``rst_n``.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D434631
+     - 0x4D434631 (``MCF1`` in ASCII) in both revisions
    * - 0x0004
      - ``CTRL``
      - RW
@@ -258,6 +278,9 @@ flags and the tap banks live in the clk domain and are reset by ``rst_n``.
      - ``SLOT``
      - RO
      - [15:0] slot number of the newest slot
+
+``ID`` has no revision field, and the B1 change leaves it as it is, so
+software cannot tell the two revisions apart by reading it.
 
 .. list-table:: Lane registers, lane K at 0x4000 + 0x100 * K
    :header-rows: 1
@@ -329,6 +352,7 @@ Where requests meet
        in a cycle in which no read of that lane meets the row. Reads of the
        newest samples that are not yet written are served from the lane's
        registers, so every delay up to ``DMAX`` returns the stated sample.
+       On revision B1 a row holds two consecutive valid samples.
    * - Chain or board change in traffic
      - ``CTRL``, ``CHAIN`` and ``BOARD`` act at once in every lane and in the
        crossbar. Outputs in flight are then undefined, so ``dns_valid`` is 0
