@@ -16,8 +16,10 @@ if {$level ni {mcf_lane bahia_mcf}} {
 }
 
 # Targets
-# The outline of about 2:1 and the design of about 224,000 cells are taken
-# as within 10% and 20%. Placement may grow a lane by 6 points over its
+# The outline of about 2:1 is taken as within 10%. The cell count is held
+# within 10% of the plan's corrected size (about 15,400 cells a lane and
+# 17,200 of the top's own, as placed), which replaced the requirements'
+# estimate of 224,000 once the first synthesis had measured the units. Placement may grow a lane by 6 points over its
 # floorplan utilization, as in the lane's own floorplan check.
 set lanes 8
 set srams_per_design 48
@@ -30,8 +32,8 @@ set aspect_tolerance 0.2
 set max_slvt_pct 35.0
 set min_spare_pct 2.0
 set max_spare_distance 30.0
-set target_cells 224000
-set cells_tolerance 0.2
+set target_cells 140000
+set cells_tolerance 0.1
 
 # Results
 set failures 0

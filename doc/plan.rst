@@ -400,6 +400,42 @@ The lane came out shorter than the first cut, because it has half the
 estimated cells while its width is fixed by the macro row, so the die is a
 little wider than 2:1.
 
+Planned size
+~~~~~~~~~~~~
+
+The requirements give about 224,000 cells as an estimate. The first
+synthesis measured every unit at full function, with four MACs a lane, the
+most the requirements accept, and the plan's size is corrected to that
+measurement. Scan, the clock trees, timing repair, spares and taps then add
+about 18% to a lane and 75% to the top's own logic, whose port and crossbar
+paths take most of the repair buffers. Nothing is added to reach a size, and
+nothing is cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Requirements' estimate
+     - First synthesis
+     - Corrected plan, as placed
+   * - one lane
+     - 26,000
+     - 13,039
+     - about 15,400
+   * - top's own logic
+     - 16,000
+     - 9,780
+     - about 17,200
+   * - whole design
+     - about 224,000
+     - 114,092
+     - about 140,000
+
+The targets check holds the placed count within 10% of the corrected plan.
+The figures as placed come from the routed layouts of the frozen RTL (run
+records lane_signoff_2 and top_route_1): 15,367 cells a lane and 17,183 at
+the top, 140,119 in all.
+
 Status
 ------
 
