@@ -18,6 +18,12 @@ HANDOFF_VIEWS_B1_bahia_mcf := build/b1/bahia_mcf/views
 
 HANDOFF_CORNERS := slow typical fast
 
+# The final stage of each level writes its SPEF beside the database, but the
+# layout includes name only the database, so with -j the SPEF could be looked
+# for before that stage has run.
+$(HANDOFF_LAYOUT_A_mcf_lane)/final.spef: $(HANDOFF_LAYOUT_A_mcf_lane)/final.odb
+$(HANDOFF_LAYOUT_A_bahia_mcf)/final.spef: $(HANDOFF_LAYOUT_A_bahia_mcf)/final.odb
+
 # Top views
 # One laypnr session for each corner, since with several corners loaded every
 # view gets the slow corner's delays. The script drops the driving cells from
