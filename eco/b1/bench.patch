@@ -5,7 +5,7 @@ model/.
 
 --- /dev/null
 +++ b/tb/bahia_mcf_b1_tests.svh
-@@ -0,0 +1,217 @@
+@@ -0,0 +1,226 @@
 +// Revision B1 port checks and runs of bahia_mcf_tb.
 +
 +  // ------------------------------------------------------------------
@@ -13,6 +13,7 @@ model/.
 +
 +  longint saturated_checked = 0;
 +  longint low_clamp_seen [2] = '{0, 0};
++  bit full_negative = 1'b0;
 +
 +  function automatic int low_clamp();
 +    return rev_b1 ? -32767 : -32768;
@@ -33,6 +34,9 @@ model/.
 +      if (part == low_clamp()) low_clamp_seen[half]++;
 +      if (part < low_clamp() || part > 32767)
 +        fail($sformatf("saturated dns %s is %0d, outside %0d to 32767 (slot %0d)",
++                       names[half], part, low_clamp(), model_slot()));
++      if (full_negative && part != low_clamp())
++        fail($sformatf("full negative scale: dns %s is %0d, not the low clamp %0d (slot %0d)",
 +                       names[half], part, low_clamp(), model_slot()));
 +    end
 +  endfunction
@@ -143,22 +147,27 @@ model/.
 +    power_up();
 +    data_mode = DATA_FULL_SCALE;
 +    ups_mode = UPS_LARGE;
-+    configure(1'b0, 1'b1, 0, 0, CHAIN_RESET, 0, 0);
++    configure(1'b0, 1'b0, 0, 0, CHAIN_RESET, 0, 0);
 +    start_streams();
 +    wait_lock();
 +    program_rows(TAPS_FULL_SCALE, 1);
 +    request_swap(target);
 +    wait_slot(target);
 +
++    // The board becomes the last only once every sum is below the clamp, so
++    // the first saturated output that the port shows is at full negative scale.
 +    note("every sum below the clamp, down to the most negative 24-bit value");
 +    target_values = '{24'h800000, -24'sd4194304, -24'sd262144, -24'sd65536, -24'sd32770,
 +                      -24'sd32769, -24'sd32768};
 +    target_index = 0;
 +    ups_mode = UPS_TARGET;
-+    wait_slots(12);
++    wait_slots(8);
++    apb_write(ADDR_CTRL, 32'h2);
 +    checked_before = saturated_checked;
 +    seen_before = low_clamp_seen;
-+    wait_slots(250);
++    full_negative = 1'b1;
++    wait_slots(290);
++    full_negative = 1'b0;
 +    checked = saturated_checked - checked_before;
 +    $display("full negative scale: %0d outputs, at %0d: I %0d, Q %0d", checked, low_clamp(),
 +             low_clamp_seen[1] - seen_before[1], low_clamp_seen[0] - seen_before[0]);

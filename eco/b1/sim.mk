@@ -14,8 +14,9 @@ B1_SIM_RUNS := $(SIM_RUNS) $(SIM_RUNS_B1) $(B1_DIRECTED_RUNS)
 B1_ARGS_low_clamp := +test=low_clamp +seed=10
 B1_ARGS_gap_delays := +test=gap_delays +seed=11
 
-# What each directed run prints when its check catches revision A
-B1_CATCH_low_clamp := saturated dns [IQ] is -32768
+# What each directed run's checks print when they catch revision A, one
+# pattern for each check, separated by semicolons
+B1_CATCH_low_clamp := saturated dns [IQ] is -32768;full negative scale: dns [IQ] is -32768
 B1_CATCH_gap_delays := gap delay:
 
 .PHONY: b1-tree b1-sim b1-sim-against-a $(addprefix b1-run-,$(B1_SIM_RUNS))
@@ -86,13 +87,21 @@ b1-sim-against-a: $(B1_AGAINST_A)/obj/Vbahia_mcf_tb
 	@failed=""; \
 	$(foreach run,$(B1_DIRECTED_RUNS),\
 	$(call b1_run,$(B1_AGAINST_A),$(run),,$(run)); \
-	catches=$$(grep -c -E "BENCH FAIL .*$(B1_CATCH_$(run))" $(B1_AGAINST_A)/logs/$(run).log || true); \
-	if [ $$passed = 0 ] && [ $$catches -gt 0 ]; then \
-	  echo "$(run): fails on revision A as it must, in $$seconds s, $$catches failures from its check:"; \
-	  grep -m 1 -E "BENCH FAIL .*$(B1_CATCH_$(run))" $(B1_AGAINST_A)/logs/$(run).log; \
+	if [ $$passed = 1 ]; then \
+	  echo "$(run): passes on revision A, see $(B1_AGAINST_A)/logs/$(run).log"; failed="$$failed $(run)"; \
 	else \
-	  echo "$(run): its check did not fail on revision A, see $(B1_AGAINST_A)/logs/$(run).log"; failed="$$failed $(run)"; \
+	  echo "$(run): fails on revision A in $$seconds s"; \
 	fi; \
+	IFS=';' read -r -a patterns <<< '$(B1_CATCH_$(run))'; \
+	for pattern in "$${patterns[@]}"; do \
+	  catches=$$(grep -c -E "BENCH FAIL .*$$pattern" $(B1_AGAINST_A)/logs/$(run).log || true); \
+	  if [ "$$catches" -gt 0 ] 2>/dev/null; then \
+	    echo "  $$catches failures from the check, the first:"; \
+	    grep -m 1 -E "BENCH FAIL .*$$pattern" $(B1_AGAINST_A)/logs/$(run).log | sed 's/^/  /'; \
+	  else \
+	    echo "  no failure matches '$$pattern'"; failed="$$failed $(run)"; \
+	  fi; \
+	done; \
 	$(call b1_run,$(B1_AGAINST_A),$(run),+rev=a,$(run)_rev_a); \
 	if [ $$passed = 1 ]; then echo "$(run) +rev=a: pass in $$seconds s"; \
 	else echo "$(run) +rev=a: FAIL in $$seconds s, see $(B1_AGAINST_A)/logs/$(run)_rev_a.log"; failed="$$failed $(run)_rev_a"; fi; \
