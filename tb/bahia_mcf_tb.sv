@@ -31,6 +31,7 @@ module bahia_mcf_tb;
   localparam int TAPS_SHORT = 1;
   localparam int TAPS_EDGE = 2;
   localparam int TAPS_FULL_SCALE = 3;
+  localparam int TAPS_NEAR = 4;
 
   // run settings
   string test_name;
@@ -194,16 +195,22 @@ module bahia_mcf_tb;
   // ------------------------------------------------------------------
   // clocks
 
+  real clk_period_ns;
+  realtime clk_rise_time;
+
+  // A run may slow clk for a while, so the period is read every cycle
   initial begin
     int high_ps;
     int low_ps;
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
-    high_ps = int'(period_ns * 500.0);
-    low_ps = int'(period_ns * 1000.0) - high_ps;
+    clk_period_ns = period_ns;
     #1.0;
     forever begin
+      high_ps = int'(clk_period_ns * 500.0);
+      low_ps = int'(clk_period_ns * 1000.0) - high_ps;
       clk = 1'b1;
+      clk_rise_time = $realtime;
       #(high_ps * 0.001);
       clk = 1'b0;
       #(low_ps * 0.001);
@@ -248,10 +255,48 @@ module bahia_mcf_tb;
 
   always @(posedge pclk) pclk_reset_edge <= !pclk_sync2;
 
-  // pready stays low while the APB side is in reset
+  // pready stays low while the APB side is in reset, from the fall of presetn on
   always @(negedge pclk) begin
-    if (reset_seen && pclk_reset_edge === 1'b1 && pready !== 1'b0)
+    if (reset_seen && (pclk_reset_edge === 1'b1 || presetn === 1'b0) && pready !== 1'b0)
       fail($sformatf("pready is %b while presetn holds the APB side in reset", pready));
+  end
+
+  always @(negedge presetn) begin
+    #(SETTLE_NS);
+    if (reset_seen && presetn === 1'b0 && pready !== 1'b0)
+      fail($sformatf("pready is %b just after presetn fell", pready));
+  end
+
+  // Cycle in which the clk domain last left reset, by the mirror
+  longint clk_up_cycle;
+  bit clk_up_previous;
+
+  // An access placed on the end of a clk reset raises its request at the pclk
+  // edge after psel, and the clk side takes it at the second clk edge after
+  // that. The mirror tells whether the domain is still in reset there.
+  bit timed_armed;
+  bit timed_request;
+  bit timed_known;
+  bit timed_in_reset;
+  bit timed_first_cycle;
+  int first_cycle_served;
+
+  initial begin : timed_monitor
+    bit up_before;
+    forever begin
+      @(posedge pclk);
+      if (timed_request) begin
+        timed_request = 1'b0;
+        @(posedge clk);
+        #(SETTLE_NS);
+        up_before = clk_sync2;
+        @(posedge clk);
+        #(SETTLE_NS);
+        timed_in_reset = !clk_sync2;
+        timed_first_cycle = !up_before && clk_sync2;
+        timed_known = 1'b1;
+      end
+    end
   end
 
   // ------------------------------------------------------------------
@@ -570,6 +615,8 @@ module bahia_mcf_tb;
         stop_requested = 1'b1;
       end
       if (stop_requested) finish_run();
+      if (clk_sync2 && !clk_up_previous) clk_up_cycle = cycle_count;
+      clk_up_previous = clk_sync2;
       take_cycle();
       check_dns();
       check_cap();
@@ -588,10 +635,14 @@ module bahia_mcf_tb;
   // resets
 
   task automatic pulse_clk_reset(real offset_ns, real low_ns);
-    real quiet_ns;
-    clk_pulse_busy = 1'b1;
     @(posedge clk);
     #(SETTLE_NS + 0.02 + offset_ns);
+    clk_reset_now(low_ns);
+  endtask
+
+  task automatic clk_reset_now(real low_ns);
+    real quiet_ns;
+    clk_pulse_busy = 1'b1;
     rst_n = 1'b0;
     clk_fall_count++;
     clk_rise_planned = $realtime + low_ns;
@@ -621,6 +672,10 @@ module bahia_mcf_tb;
   task automatic pulse_apb_reset(real offset_ns, real low_ns);
     @(posedge pclk);
     #(SETTLE_NS + offset_ns);
+    apb_reset_now(low_ns);
+  endtask
+
+  task automatic apb_reset_now(real low_ns);
     presetn = 1'b0;
     apb_fall_count++;
     board.forget_flags();
@@ -647,14 +702,20 @@ module bahia_mcf_tb;
     rdata = '0;
     error = 1'b0;
     dropped = 1'b0;
-    @(posedge pclk);
-    #(SETTLE_NS);
-    while (!pclk_sync2) begin
+    if (apb_joined) begin
+      apb_joined = 1'b0;
+    end else begin
       @(posedge pclk);
       #(SETTLE_NS);
+      while (!pclk_sync2) begin
+        @(posedge pclk);
+        #(SETTLE_NS);
+      end
     end
     start_cycle = cycle_count;
     psel = 1'b1;
+    timed_request = timed_armed;
+    timed_armed = 1'b0;
     penable = 1'b0;
     pwrite = write;
     paddr = addr;
@@ -686,9 +747,10 @@ module bahia_mcf_tb;
       if (!presetn) dropped = 1'b1;
     end
     end_cycle = cycle_count;
-    psel = 1'b0;
     penable = 1'b0;
     pwrite = 1'b0;
+    if (apb_back_to_back && !dropped && presetn) apb_joined = 1'b1;
+    else psel = 1'b0;
   endtask
 
   function automatic string revision_name();
@@ -726,6 +788,12 @@ module bahia_mcf_tb;
     request_done = 1'b0;
   endtask
 
+  // In back-to-back mode psel stays high after an access, and the next one
+  // must be queued within a nanosecond, else the bus goes idle.
+  bit apb_back_to_back;
+  bit apb_joined;
+  bit access_timed;
+
   initial begin : apb_server
     logic [31:0] rdata;
     bit error;
@@ -738,6 +806,13 @@ module bahia_mcf_tb;
       reply_error = error;
       request_valid = 1'b0;
       request_done = 1'b1;
+      if (apb_joined) begin
+        #(1.0);
+        if (!request_valid) begin
+          psel = 1'b0;
+          apb_joined = 1'b0;
+        end
+      end
     end
   end
 
@@ -760,6 +835,11 @@ module bahia_mcf_tb;
     logic [31:0] mask;
     bit matched;
     string seen_text;
+    bit timed;
+    timed = access_timed;
+    access_timed = 1'b0;
+    timed_known = 1'b0;
+    timed_armed = timed;
     falls = clk_fall_count;
     rises = clk_rise_count;
     apb_falls = apb_fall_count;
@@ -780,6 +860,19 @@ module bahia_mcf_tb;
     if (up_at_start && falls == clk_fall_count && clk_sync2) condition = 0;
     if (low_at_start && !rst_n && falls == clk_fall_count && rises == clk_rise_count) condition = 1;
     if (dropped || apb_falls != apb_fall_count) condition = 3;
+    if (timed && condition != 3) begin
+      if (!timed_known) begin
+        bench_error($sformatf("timed access to %h: no request seen at the clk side", addr));
+        return;
+      end
+      condition = timed_in_reset ? 1 : 0;
+      if (timed_first_cycle && !timed_in_reset) first_cycle_served++;
+      if (timed_in_reset) seen_text = "in reset";
+      else if (timed_first_cycle) seen_text = "in the first cycle after reset";
+      else seen_text = "later";
+      note($sformatf("%s of %h reached the clk side %s", write ? "write" : "read", addr, seen_text));
+      seen_text = "";
+    end
     apb_count[condition]++;
     if (condition == 2 && low_at_start && start_time + 200.0 < clk_rise_planned && rises != clk_rise_count) begin
       fail($sformatf("APB %s of %h issued during a clk reset was answered only after the reset ended",
@@ -904,10 +997,31 @@ module bahia_mcf_tb;
     streams_on = 1'b1;
   endtask
 
+  // The lock falls an even or odd number of cycles after the clk reset ends
+  task automatic start_streams_at_parity(int parity);
+    do begin
+      @(posedge clk);
+      #(SETTLE_NS);
+    end while (floor_mod(cycle_count + 3 - clk_up_cycle, 2) != parity);
+    stream_origin = cycle_count + 3;
+    streams_on = 1'b1;
+  endtask
+
+  function automatic int lock_parity();
+    return floor_mod(lock_cycle - clk_up_cycle, 2);
+  endfunction
+
   function automatic logic [23:0] chain_value(int lane_at_position[LANES]);
     logic [23:0] value;
     for (int p = 0; p < LANES; p++) value[3*p +: 3] = 3'(lane_at_position[p]);
     return value;
+  endfunction
+
+  // lane (p + turn) mod 8 at position p
+  function automatic logic [23:0] rotation(int turn);
+    int order[LANES];
+    for (int p = 0; p < LANES; p++) order[p] = (p + turn) % LANES;
+    return chain_value(order);
   endfunction
 
   // a chain order with no lane at its own position
@@ -952,6 +1066,7 @@ module bahia_mcf_tb;
     case (kind)
       TAPS_SHORT: return tap_word(random_range(0, 24), random_coef(), random_coef());
       TAPS_FULL_SCALE: return tap_word(random_range(0, 20), full_scale_coef(), full_scale_coef());
+      TAPS_NEAR: return tap_word(rand32() % 2 == 0 ? 0 : random_range(1, 3), random_coef(), random_coef());
       TAPS_EDGE: begin
         slot_in_lane = (row % 8) * macs + tap;
         if (tap < macs && slot_in_lane < edge_delays.size())
@@ -1093,6 +1208,17 @@ module bahia_mcf_tb;
     apb_fall_count = 0;
     clk_pulse_busy = 1'b0;
     clk_rise_planned = 0.0;
+    clk_up_cycle = 0;
+    clk_up_previous = 1'b0;
+    timed_armed = 1'b0;
+    timed_request = 1'b0;
+    timed_known = 1'b0;
+    timed_in_reset = 1'b0;
+    timed_first_cycle = 1'b0;
+    first_cycle_served = 0;
+    apb_back_to_back = 1'b0;
+    apb_joined = 1'b0;
+    access_timed = 1'b0;
     upstream_active = 1'b0;
     upstream_lock_cycle = 0;
     watchdog_cycles = 400000;

@@ -60,6 +60,7 @@
   task automatic run_order_step_swap();
     int target;
     int fade_slot;
+    int parity;
     watchdog_cycles = 250000;
     min_compared = 20000;
     power_up();
@@ -106,6 +107,21 @@
     wait_slots(100);
     apb_write(ADDR_FADE, {15'b0, 1'b1, 16'(board.fade_count + 40)});
     wait_slots(100);
+
+    // The fading counter starts at the slot after slot 0. Each lane's timer
+    // comes out of reset on its own, so lock once more at the other cycle
+    // parity, with FADE set before the lock so that the first step is seen.
+    note("clk reset with the streams stopped, then a lock at the other cycle parity");
+    parity = 1 - lock_parity();
+    streams_on = 1'b0;
+    wait_cycles(16);
+    pulse_clk_reset(0.3, 20.0 * period_ns);
+    wait_clk_domain_up();
+    configure(1'b1, 1'b0, 2, 0, CHAIN_RESET, 2, 1);
+    start_streams_at_parity(parity);
+    wait_lock();
+    wait_slot(120);
+    read_lane_registers();
   endtask
 
   // ------------------------------------------------------------------
@@ -134,6 +150,15 @@
     apb_write(ADDR_CHAIN, {8'b0, derangement()});
     wait_slots(250);
 
+    // At lag 0 the lane at position 0 reads its newest sample from the
+    // holding register on the first outputs of a slot.
+    note("every lane at every position at lag 0, each order read back");
+    for (int turn = 1; turn <= LANES; turn++) begin
+      apb_write(ADDR_CHAIN, {8'b0, rotation(turn)});
+      apb_read(ADDR_CHAIN);
+      wait_slots(64);
+    end
+
     note("a burst of gaps on one stream");
     gap_percent = 0;
     for (int slot = 0; slot < 12; slot++) begin
@@ -143,6 +168,18 @@
     wait_slots(40);
     read_lane_registers();
     for (int lane = 0; lane < LANES; lane++) apb_read(lane_register(lane, OFFSET_FLAGS));
+
+    // After a swap the far lanes still read the old bank, now the shadow,
+    // for up to 18 slots. Lane register accesses pass them meanwhile. The
+    // swap makes the unprogrammed bank active, so this comes last.
+    note("lane registers read while lane 7 at position 7 and lag 15 still reads the old bank");
+    apb_write(ADDR_CHAIN, {8'b0, CHAIN_RESET});
+    apb_write(ADDR_BOARD, 32'h0000_000F);
+    wait_slots(40);
+    request_swap(target);
+    wait_slot(target);
+    for (int index = 0; index < 12; index++) apb_read(lane_register(index % LANES, OFFSET_COUNT));
+    wait_slots(30);
   endtask
 
   // ------------------------------------------------------------------
@@ -203,6 +240,18 @@
   // ------------------------------------------------------------------
   // taps: row collection, read-back, swaps and refused requests
 
+  // Row 0 is written first. A row address bit stuck at either level then
+  // puts one of rows 1, 2, 4 ... 128 on top of row 0, which reads back wrong.
+  task automatic walk_row_address(int lane);
+    logic [31:0] words[TAPS];
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      for (int tap = 0; tap < TAPS; tap++) words[tap] = make_tap(TAPS_SHORT, lane, 1 << bit_index, tap);
+      write_row(lane, 1 << bit_index, words);
+    end
+    apb_read(tap_address(lane, 0, lane % TAPS));
+    apb_read(tap_address(lane, 128, (lane + 1) % TAPS));
+  endtask
+
   task automatic run_taps();
     int target;
     int rows[2];
@@ -223,6 +272,9 @@
       read_row(lane, rows[0]);
       read_row(lane, rows[1]);
     end
+
+    note("row address walk in bank 1 of every lane");
+    for (int lane = 0; lane < LANES; lane++) walk_row_address(lane);
 
     note("a partial row is dropped by a write to another row");
     apb_write(tap_address(2, 3, 0), make_tap(TAPS_SHORT, 2, 3, 0));
@@ -307,6 +359,14 @@
     apb_read(ADDR_SWAP);
     wait_slot(target + 60);
     read_lane_registers();
+
+    note("row address walk in bank 0 of lanes 0 and 5");
+    for (int tap = 0; tap < TAPS; tap++) words[tap] = make_tap(TAPS_SHORT, 0, 0, tap);
+    write_row(0, 0, words);
+    walk_row_address(0);
+    for (int tap = 0; tap < TAPS; tap++) words[tap] = make_tap(TAPS_SHORT, 5, 0, tap);
+    write_row(5, 0, words);
+    walk_row_address(5);
   endtask
 
   // ------------------------------------------------------------------
@@ -364,6 +424,35 @@
     wait_slot(target + 20);
   endtask
 
+  // The access starts while rst_n is low, and rst_n rises release_ns after
+  // the pclk edge at which its request rises. That edge is picked at least
+  // 0.15 ns from any clk edge, so the outcome can be told from the mirror.
+  task automatic access_at_reset_end(bit write, logic [15:0] addr, logic [31:0] data, real release_ns);
+    logic [31:0] rdata;
+    bit error;
+    realtime request_edge;
+    real to_clk;
+    wait_clk_domain_up();
+    wait_cycles(8);
+    do begin
+      @(posedge pclk);
+      request_edge = $realtime + 2.0 * PCLK_PERIOD_NS;
+      to_clk = clk_period_ns - (request_edge - clk_rise_time - clk_period_ns * $floor((request_edge - clk_rise_time) / clk_period_ns));
+    end while (to_clk < 0.15 || to_clk > clk_period_ns - 0.15);
+    fork
+      begin
+        #(0.3);
+        clk_reset_now(request_edge + release_ns - $realtime);
+      end
+      begin
+        #(0.6);
+        access_timed = 1'b1;
+        apb(write, addr, data, rdata, error);
+      end
+    join
+    wait_clk_domain_up();
+  endtask
+
   task automatic run_clk_reset();
     int target;
     real offsets[$];
@@ -390,6 +479,18 @@
     clk_reset_case(6.0, 1200.0 * one_cycle, 1);
     clk_reset_case(30.0, 1200.0 * one_cycle, 2);
     clk_reset_case(0.0, one_cycle, 0);
+
+    note("accesses started in a clk reset that reach the clk side around its end");
+    offsets = '{-1.8, -0.9, 0.0, 0.9, 1.8};
+    foreach (offsets[index]) begin
+      access_at_reset_end(1'b1, ADDR_FADE, {11'b0, 5'(index + 1), 16'(index + 3)}, offsets[index]);
+      apb_read(ADDR_FADE);
+      access_at_reset_end(1'b0, ADDR_CHAIN, 32'h0, offsets[index]);
+    end
+    if (first_cycle_served < 2)
+      fail($sformatf("only %0d accesses were served in the first cycle after a clk reset", first_cycle_served));
+    wait_lock();
+    wait_slots(40);
     if (apb_count[1] < 8) fail($sformatf("only %0d accesses fell inside a clk reset", apb_count[1]));
     if (apb_count[2] < 8) fail($sformatf("only %0d accesses were met by a clk reset", apb_count[2]));
   endtask
@@ -448,6 +549,32 @@
     apb_read(ADDR_CHAIN);
   endtask
 
+  // Consecutive reads return different values, so an answer that belongs to
+  // the access before shows.
+  task automatic back_to_back_accesses();
+    logic [31:0] words[TAPS];
+    for (int tap = 0; tap < TAPS; tap++) words[tap] = make_tap(TAPS_SHORT, 3, 9, tap);
+    apb_back_to_back = 1'b1;
+    apb_read(ADDR_ID);
+    apb_write(ADDR_FADE, 32'h0003_0011);
+    apb_read(ADDR_FADE);
+    apb_read(ADDR_CHAIN);
+    apb_read(ADDR_ID);
+    apb_read(16'h0024);
+    apb_read(lane_register(3, OFFSET_INFO));
+    apb_write(ADDR_FADE, 32'h0);
+    apb_read(ADDR_FADE);
+    apb_read(ADDR_ID);
+    for (int tap = 0; tap < TAPS; tap++) apb_write(tap_address(3, 9, tap), words[tap]);
+    for (int tap = 0; tap < TAPS; tap++) begin
+      apb_read(tap_address(3, 9, tap));
+      apb_read(ADDR_ID);
+    end
+    apb_read(ADDR_CTRL);
+    apb_read(ADDR_BOARD);
+    apb_back_to_back = 1'b0;
+  endtask
+
   task automatic run_apb_reset();
     int target;
     real offsets[$];
@@ -476,6 +603,32 @@
       apb_reset_case(offsets[index], 35.0, 1 + (index + 2) % 4);
     end
     held_request_in_apb_reset();
+    wait_slots(30);
+
+    note("presetn falls in the cycle in which pready is high");
+    for (int index = 0; index < 3; index++) begin
+      fork
+        apb(1'b0, ADDR_ID, 32'h0, rdata, error, 1'b1);
+        begin
+          wait (pready === 1'b1);
+          #(1.0 + 3.0 * index);
+          apb_reset_now(15.0);
+        end
+      join
+      apb_read(ADDR_ID);
+    end
+
+    note("back-to-back accesses at the core clock");
+    back_to_back_accesses();
+
+    // At 889 ps the acknowledge falls long before the next pclk edge, so only
+    // a slower clk shows whether the APB side waits for it.
+    note("back-to-back accesses with clk at 12 ns");
+    clk_period_ns = 12.0;
+    wait_cycles(4);
+    back_to_back_accesses();
+    clk_period_ns = period_ns;
+    wait_cycles(4);
     wait_slots(30);
 
     // A tap read waits for a pending swap when presetn drops its answer.

@@ -1,11 +1,12 @@
 # Testbench build and runs in Verilator, called from the project root.
 
 SIM_BUILD ?= build/bench
+SIM_RTL_DIR ?= rtl
 SIM_PERIOD_NS ?= 0.889
 SIM_JOBS ?= 2
 SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-SIM_RTL := $(wildcard rtl/lib/*.sv) $(wildcard rtl/macros/*.sv) $(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)
+SIM_RTL := $(foreach part,lib macros lane top,$(wildcard $(SIM_RTL_DIR)/$(part)/*.sv))
 SIM_BENCH := tb/files.f $(wildcard tb/*.sv) $(wildcard tb/*.svh) $(wildcard model/*.sv)
 SIM_BIN := $(SIM_BUILD)/obj/Vbahia_mcf_tb
 
@@ -36,6 +37,7 @@ sim-build: $(SIM_BIN)
 # The kit's clock-gate model is read where the PDK lies, never copied.
 $(SIM_BIN): $(SIM_BENCH) $(SIM_RTL)
 	@test -f "$(SIM_CELLS)" || { echo "cell model $(SIM_CELLS) not found, set FLOW_HOME"; exit 1; }
+	@mkdir -p $(SIM_BUILD)/obj
 	verilator --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --top-module bahia_mcf_tb --Mdir $(SIM_BUILD)/obj -o Vbahia_mcf_tb \
@@ -54,3 +56,4 @@ $(addprefix sim-,$(SIM_RUNS) $(SIM_RUNS_B1)): sim-%: $(SIM_BIN)
 	else \
 	  echo "$*: FAIL in $$seconds s, see $(SIM_BUILD)/logs/$*.log"; grep -m 5 "BENCH FAIL" $(SIM_BUILD)/logs/$*.log; exit 1; \
 	fi
+
