@@ -57,3 +57,28 @@ $(addprefix sim-,$(SIM_RUNS) $(SIM_RUNS_B1)): sim-%: $(SIM_BIN)
 	  echo "$*: FAIL in $$seconds s, see $(SIM_BUILD)/logs/$*.log"; grep -m 5 "BENCH FAIL" $(SIM_BUILD)/logs/$*.log; exit 1; \
 	fi
 
+# Planted bridge faults, each with the run that must fail on it. The fault is
+# patched into a copy of the RTL and built into its own folder. A failed build,
+# or a run that ends without a BENCH FAIL line, fails the target.
+SIM_FAULTS := reset_lag ack_wait
+SIM_FAULT_RUN_reset_lag := clk_reset
+SIM_FAULT_RUN_ack_wait := apb_reset
+
+.PHONY: sim-faults $(addprefix sim-fault-,$(SIM_FAULTS))
+
+sim-faults: $(addprefix sim-fault-,$(SIM_FAULTS))
+
+$(addprefix sim-fault-,$(SIM_FAULTS)): sim-fault-%:
+	rm -rf $(SIM_BUILD)/faults/$*/rtl
+	mkdir -p $(SIM_BUILD)/faults/$*
+	cp -r $(SIM_RTL_DIR) $(SIM_BUILD)/faults/$*/rtl
+	patch -s -p1 -d $(SIM_BUILD)/faults/$* < tb/faults/$*.patch
+	$(MAKE) --no-print-directory sim-build SIM_RTL_DIR=$(SIM_BUILD)/faults/$*/rtl SIM_BUILD=$(SIM_BUILD)/faults/$*/bench
+	@log=$(SIM_BUILD)/faults/$*/bench/logs/$(SIM_FAULT_RUN_$*).log; \
+	if $(MAKE) --no-print-directory sim-$(SIM_FAULT_RUN_$*) SIM_RTL_DIR=$(SIM_BUILD)/faults/$*/rtl SIM_BUILD=$(SIM_BUILD)/faults/$*/bench; then \
+	  echo "$*: run $(SIM_FAULT_RUN_$*) passed on the planted fault"; exit 1; \
+	elif ! grep -q "^BENCH FAIL" $$log; then \
+	  echo "$*: run $(SIM_FAULT_RUN_$*) stopped without a BENCH FAIL line, see $$log"; exit 1; \
+	else \
+	  echo "$*: run $(SIM_FAULT_RUN_$*) fails on the planted fault, as it must"; \
+	fi
