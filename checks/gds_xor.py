@@ -20,6 +20,19 @@ class CannotRun(Exception):
     pass
 
 
+class Report(list):
+    """Lines of the report, shown as they come, since the top takes minutes."""
+
+    def append(self, line):
+        super().append(line)
+        print(line, flush=True)
+
+    def __iadd__(self, lines):
+        for line in lines:
+            self.append(line)
+        return self
+
+
 def routing_layer_numbers(layer_map_file):
     if not os.path.isfile(layer_map_file):
         raise CannotRun(f"no layer map {layer_map_file}")
@@ -45,6 +58,9 @@ def routing_layer_numbers(layer_map_file):
 def read_layout(path, top_name):
     if not os.path.isfile(path):
         raise CannotRun(f"no GDS file {path}")
+    with open(path, "rb") as stream:
+        if stream.read(4) != b"\x00\x06\x00\x02":
+            raise CannotRun(f"{path} does not start with a GDS header")
     layout = db.Layout()
     try:
         layout.read(path)
@@ -124,7 +140,8 @@ def compare(args):
     if not compared:
         raise CannotRun("no layer at or below M1 in either file")
 
-    lines = [
+    lines = Report()
+    lines += [
         f"gds xor of {args.top}",
         f"  first   {args.first}",
         f"  second  {args.second}",
@@ -219,7 +236,8 @@ def main():
         lines = [f"gds xor of {args.top}: FAIL, cannot run: {error}"]
         differences = None
     text = "\n".join(lines) + "\n"
-    sys.stdout.write(text)
+    if differences is None:
+        sys.stdout.write(text)
     if args.report:
         os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
         with open(args.report, "w") as stream:
