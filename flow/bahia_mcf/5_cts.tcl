@@ -18,6 +18,18 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) \
 global_connect
 detailed_placement
 
+# Lane clock pins
+# The tree builder meets the latest register of each lane, the view's
+# max_clock_tree_path, which left the top's registers 20 to 40 ps after the
+# lanes' mean at SS. Delay cells ahead of the lanes' clock pins close that
+# gap, so that the block has one mean clock arrival for its port budgets.
+source [file join [file dirname [info script]] clock.tcl]
+set lane_delays [balance_lane_clocks slow $::env(LANE_CLOCK_CELLS) $::env(LANE_CLOCK_MAX_CELLS)]
+dict for {lane cells} $lane_delays {
+  puts "lane clock delay: $lane [lmap cell $cells {get_property [get_cells $cell] ref_name}]"
+}
+global_connect
+
 # Port budgets against the built tree
 set clock_tree_built 1
 read_top_constraints

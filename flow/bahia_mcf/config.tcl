@@ -37,6 +37,12 @@ env_default MACRO_ROWS_HALO_Y 0.54
 
 # Power grid: most cuts in a row of an M5 to M8 stack
 env_default GRID_STACK_CUTS 6
+env_default GRID_CORE_STACK_CUTS 2
+# M8 and M9 straps: pitch of one rail and offset (um)
+env_default GRID_M8_PITCH 3.24
+env_default GRID_M8_OFFSET 1.0
+env_default GRID_M9_PITCH 4.32
+env_default GRID_M9_OFFSET 1.0
 
 # Pins
 env_default IO_PLACER_H {M4 M6}
@@ -79,6 +85,13 @@ env_default CTS_CLUSTER_SIZE 48
 env_default CTS_CLUSTER_DIAMETER 60
 env_default CTS_MAX_SLEW 45
 env_default CTS_EXTRA_ARGS {}
+# The lanes' registers are met at their mean, which the lane's final report
+# gives by corner. A lane that leads the top's registers by more than this
+# (ps) gets delay cells ahead of its clock pin.
+env_default LANE_CLOCK_REPORT [file join $::env(LANE_VIEWS) .. layout reports 6_final.metrics]
+env_default LANE_CLOCK_MIN_LEAD 6
+env_default LANE_CLOCK_CELLS {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+env_default LANE_CLOCK_MAX_CELLS 2
 
 # Repair after the tree (ps)
 # Hold repair keeps the setup margin too. With 10 ps, and none kept by the

@@ -173,47 +173,24 @@ proc area_figures {} {
     utilization_beside_lanes_pct [format %.1f [expr {100.0 * ($area + $taps) / ($core_area - $macros)}]]]
 }
 
-# Insertion delay of the lane's own tree at a clock pin slew, midway between
-# the early and late tables of the corner's timing view
-proc lane_insertion {corner slew} {
-  global lane_tables
-  if {![info exists lane_tables($corner)]} {
-    set channel [open [file join $::env(LANE_VIEWS) mcf_lane_$corner.lib]]
-    set text [read $channel]
-    close $channel
-    set tables {}
-    foreach kind {min max} {
-      set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"}]
-      if {![regexp $pattern $text -> template values]} {
-        error "no ${kind}_clock_tree_path in the lane's $corner view"
-      }
-      set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]*)"}]
-      regexp $pattern $text -> index
-      lappend tables [split $index ,] [split $values ,]
-    }
-    set lane_tables($corner) $tables
+# Mean register latency inside the lane, in ps by corner, from the lane's own
+# final report. The lane's timing view gives only its earliest and latest
+# register, as min_clock_tree_path and max_clock_tree_path.
+proc lane_register_latency {corner} {
+  set channel [open $::env(LANE_CLOCK_REPORT)]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^${corner}_clock_latency_ps\\s+(\[-0-9.\]+)\$" $text -> latency]} {
+    error "no ${corner}_clock_latency_ps in $::env(LANE_CLOCK_REPORT)"
   }
-  set sum 0.0
-  foreach {index values} $lane_tables($corner) {
-    set value [lindex $values end]
-    for {set i 1} {$i < [llength $index]} {incr i} {
-      if {$slew <= [lindex $index $i] || $i == [llength $index] - 1} {
-        set low [lindex $index [expr {$i - 1}]]
-        set high [lindex $index $i]
-        set share [expr {($slew - $low) / ($high - $low)}]
-        set value [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
-        break
-      }
-    }
-    set sum [expr {$sum + $value}]
-  }
-  return [expr {$sum / 2.0}]
+  return $latency
 }
 
 # Clock figures of clk and pclk by corner: the mean arrival and the spread at
 # the top's own registers, the farthest that a register on a port path lies
 # from that mean, and for clk the lanes' registers (clock pin plus the lane's
-# own insertion delay). Clock gates and the lanes are no registers here, as
+# own mean register latency) and how far the top's port registers lie from
+# them. Clock gates and the lanes are no registers here, as
 # in the sign-off timing.
 proc tree_figures {} {
   set inputs [all_inputs -no_clocks]
@@ -268,16 +245,23 @@ proc tree_figures {} {
         set lane_arrivals {}
         set lane_pins {}
         foreach inst [lanes] {
-          set pin [get_pins [$inst getName]/clk]
-          set arrival [register_clock_arrival $pin $scene]
-          set pin_slew [get_property $pin slew_max]
-          lappend lane_arrivals [expr {$arrival + [lane_insertion $corner $pin_slew]}]
+          set arrival [register_clock_arrival [get_pins [$inst getName]/clk] $scene]
+          lappend lane_arrivals [expr {$arrival + [lane_register_latency $corner]}]
           lappend lane_pins $arrival
+        }
+        set lane_mean [expr {[tcl::mathop::+ {*}$lane_arrivals] / [llength $lane_arrivals]}]
+        set port_to_lane 0.0
+        foreach arrival $port_arrivals {
+          if {abs($arrival - $lane_mean) > abs($port_to_lane)} {
+            set port_to_lane [expr {$arrival - $lane_mean}]
+          }
         }
         dict set figures ${corner}_lane_pin_latency_ps [format "%.1f to %.1f" \
           [tcl::mathfunc::min {*}$lane_pins] [tcl::mathfunc::max {*}$lane_pins]]
         dict set figures ${corner}_lane_register_latency_ps [format "%.1f to %.1f" \
           [tcl::mathfunc::min {*}$lane_arrivals] [tcl::mathfunc::max {*}$lane_arrivals]]
+        dict set figures ${corner}_top_after_lanes_ps [format %.1f [expr {$mean - $lane_mean}]]
+        dict set figures ${corner}_port_after_lanes_ps [format %.1f $port_to_lane]
       }
     }
   }
