@@ -55,7 +55,7 @@ $(LANE_LAYOUT)/4_groute.odb: $(LANE_LAYOUT)/3_cts.odb $(LANE_FLOW)/4_groute.tcl
 $(LANE_LAYOUT)/5_route.odb: $(LANE_LAYOUT)/4_groute.odb $(LANE_FLOW)/5_route.tcl
 	$(call run_lane_stage,5_route)
 
-$(LANE_LAYOUT)/final.odb $(LANE_LAYOUT)/final.def $(LANE_LAYOUT)/final.v &: $(LANE_LAYOUT)/5_route.odb \
+$(LANE_LAYOUT)/final.odb $(LANE_LAYOUT)/final.def $(LANE_LAYOUT)/final.v $(LANE_LAYOUT)/reports/6_final.metrics &: $(LANE_LAYOUT)/5_route.odb \
                                                                       $(LANE_FLOW)/6_final.tcl
 	$(call run_lane_stage,6_final)
 

@@ -5,8 +5,9 @@ TOP_FLOW := flow/bahia_mcf
 TOP_LAYOUT := build/bahia_mcf/layout
 TOP_NETLIST ?= build/bahia_mcf/synth/bahia_mcf.v
 TOP_LANE_VIEWS ?= build/mcf_lane/views
+TOP_LANE_CLOCK ?= build/mcf_lane/layout/reports/6_final.metrics
 
-TOP_SCRIPTS := $(addprefix $(TOP_FLOW)/,config.tcl load.tcl reports.tcl 1_floorplan.tcl 2_grid.tcl 3_place.tcl 4_groute.tcl) \
+TOP_SCRIPTS := $(addprefix $(TOP_FLOW)/,config.tcl load.tcl reports.tcl 1_floorplan.tcl 3_place.tcl 4_groute.tcl) \
                $(addprefix flow/common/,platform.tcl checks.tcl scan.tcl spares.tcl reports.tcl)
 TOP_INPUTS := $(TOP_NETLIST) constraints/bahia_mcf_func.sdc constraints/bahia_mcf_common.tcl \
               $(TOP_LANE_VIEWS)/mcf_lane.lef $(TOP_LANE_VIEWS)/mcf_lane_slow.lib $(TOP_LANE_VIEWS)/mcf_lane_fast.lib
@@ -23,6 +24,7 @@ TOP_ENV := NUM_CORES=$(TOP_PNR_THREADS) \
            RESULTS_DIR=$(abspath $(TOP_LAYOUT)) \
            SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
            LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) \
+           LANE_CLOCK_REPORT=$(abspath $(TOP_LANE_CLOCK)) \
            ADDITIONAL_LEFS=$(abspath $(TOP_LANE_VIEWS))/mcf_lane.lef \
            PNR_SETTINGS="$(TOP_PNR_SETTINGS)" \
            CTS_EXTRA_ARGS="$(TOP_CTS_ARGS)" \
@@ -58,7 +60,7 @@ top-pictures: $(TOP_LAYOUT)/reports/3_place_cells.png $(TOP_LAYOUT)/reports/4_gr
 $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_INPUTS) $(TOP_SCRIPTS)
 	$(call run_top_stage,1_floorplan)
 
-$(TOP_LAYOUT)/2_grid.odb: $(TOP_LAYOUT)/1_floorplan.odb
+$(TOP_LAYOUT)/2_grid.odb: $(TOP_LAYOUT)/1_floorplan.odb $(TOP_FLOW)/2_grid.tcl
 	$(call run_top_stage,2_grid)
 
 $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_grid.odb
@@ -76,7 +78,7 @@ $(TOP_LAYOUT)/reports/3_place_cells.png: $(TOP_LAYOUT)/3_place.odb $(TOP_FLOW)/p
 $(TOP_LAYOUT)/reports/4_groute_congestion.png: $(TOP_LAYOUT)/4_groute.odb $(TOP_FLOW)/picture.tcl
 	$(call draw_top_pictures,4_groute)
 
-$(TOP_LAYOUT)/5_cts.odb: $(TOP_LAYOUT)/4_groute.odb $(TOP_FLOW)/5_cts.tcl
+$(TOP_LAYOUT)/5_cts.odb: $(TOP_LAYOUT)/4_groute.odb $(TOP_FLOW)/5_cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_LANE_CLOCK)
 	$(call run_top_stage,5_cts)
 
 $(TOP_LAYOUT)/6_groute.odb: $(TOP_LAYOUT)/5_cts.odb $(TOP_FLOW)/6_groute.tcl
