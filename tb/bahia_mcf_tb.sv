@@ -31,7 +31,6 @@ module bahia_mcf_tb;
   localparam int TAPS_SHORT = 1;
   localparam int TAPS_EDGE = 2;
   localparam int TAPS_FULL_SCALE = 3;
-  localparam int TAPS_NEAR = 4;
 
   // run settings
   string test_name;
@@ -794,6 +793,15 @@ module bahia_mcf_tb;
   bit apb_joined;
   bit access_timed;
 
+  // setup phases that follow a completed access with no idle cycle
+  int joined_transfers;
+  bit access_completed;
+
+  always @(posedge pclk) begin
+    if (access_completed && psel === 1'b1 && penable === 1'b0) joined_transfers++;
+    access_completed = psel === 1'b1 && penable === 1'b1 && pready === 1'b1;
+  end
+
   initial begin : apb_server
     logic [31:0] rdata;
     bit error;
@@ -1066,7 +1074,6 @@ module bahia_mcf_tb;
     case (kind)
       TAPS_SHORT: return tap_word(random_range(0, 24), random_coef(), random_coef());
       TAPS_FULL_SCALE: return tap_word(random_range(0, 20), full_scale_coef(), full_scale_coef());
-      TAPS_NEAR: return tap_word(rand32() % 2 == 0 ? 0 : random_range(1, 3), random_coef(), random_coef());
       TAPS_EDGE: begin
         slot_in_lane = (row % 8) * macs + tap;
         if (tap < macs && slot_in_lane < edge_delays.size())
@@ -1219,6 +1226,8 @@ module bahia_mcf_tb;
     apb_back_to_back = 1'b0;
     apb_joined = 1'b0;
     access_timed = 1'b0;
+    joined_transfers = 0;
+    access_completed = 1'b0;
     upstream_active = 1'b0;
     upstream_lock_cycle = 0;
     watchdog_cycles = 400000;

@@ -108,9 +108,10 @@
     apb_write(ADDR_FADE, {15'b0, 1'b1, 16'(board.fade_count + 40)});
     wait_slots(100);
 
-    // The fading counter starts at the slot after slot 0. Each lane's timer
-    // comes out of reset on its own, so lock once more at the other cycle
-    // parity, with FADE set before the lock so that the first step is seen.
+    // A lock falls an even or odd number of cycles after the clk reset ends,
+    // and every lock before this one fell at the same parity. Lock once more
+    // at the other one, with FADE set before the lock so that the fading
+    // timer's first steps are checked.
     note("clk reset with the streams stopped, then a lock at the other cycle parity");
     parity = 1 - lock_parity();
     streams_on = 1'b0;
@@ -553,7 +554,9 @@
   // the access before shows.
   task automatic back_to_back_accesses();
     logic [31:0] words[TAPS];
+    int joined_before;
     for (int tap = 0; tap < TAPS; tap++) words[tap] = make_tap(TAPS_SHORT, 3, 9, tap);
+    joined_before = joined_transfers;
     apb_back_to_back = 1'b1;
     apb_read(ADDR_ID);
     apb_write(ADDR_FADE, 32'h0003_0011);
@@ -573,6 +576,9 @@
     apb_read(ADDR_CTRL);
     apb_read(ADDR_BOARD);
     apb_back_to_back = 1'b0;
+    if (joined_transfers - joined_before < 23)
+      fail($sformatf("only %0d of 23 accesses followed the one before with no idle cycle",
+                     joined_transfers - joined_before));
   endtask
 
   task automatic run_apb_reset();
