@@ -1,0 +1,328 @@
+Integration notes
+=================
+
+bahia-mcf is delivered to the chip as one hard block, ``bahia_mcf``, whose
+GDS already holds its eight ``mcf_lane`` partitions. The block runs its
+datapath on ``clk`` at 1.125 GHz and its APB registers on ``pclk``, and needs
+from the chip its bumps, two clocks, two resets, the port timing below and a
+scan tester. Port functions and registers are in the interface
+specification, and the sizes are derived in the plan.
+
+Figures on this page come from the hand-off run (runs/handoff_1.rst, named
+*handoff_1* below), which wrote the top's views from revision A's final
+databases, the layouts of the run *top_signoff_1* built from the frozen RTL
+(commit 0f7152d). The top is being rebuilt with a new power grid and clock
+tree, so its clock figures will change with the next hand-off, while the
+outline and pins should not.
+
+Deliverables
+------------
+
+``make handoff`` writes one folder for each revision and level,
+``build/handoff/{A,B1}/{mcf_lane,bahia_mcf}/``, and a ``MANIFEST`` in each
+that lists every file with its checksum, its source and the commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout, with the kit's cells merged (the top also holds the lanes)
+   * - ``LEVEL.lef``
+     - abstract with the outline, pins and supply straps, and every layer
+       blocked over the die
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), times in ps and loads in fF
+   * - ``LEVEL.v``, ``LEVEL.spef``
+     - routed netlist and its extracted parasitics (the top's without the
+       lanes' insides)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_common.tcl``
+     - the constraints of both modes as sign-off reads them
+
+Each timing model was written with its corner alone loaded, from the
+functional constraints with ``scan_en`` left free and without driving cells,
+so the parent applies its own drivers and the scan input arcs are present.
+Path exceptions written with ``-to`` are left out of the model, which makes
+it tighter than the block only on paths that the exceptions relax. The
+constraints set their port delays with ``at_mean_arrival`` from the sign-off
+helper ``/opt/signoff/sdc.tcl``, which picks as reference pin the register
+whose clock arrives nearest the mean. A tool without that helper must use
+the clock itself and add the insertion delay below.
+
+Outline and pins
+----------------
+
+.. list-table:: Outlines (handoff_1, from the LEF views)
+   :header-rows: 1
+
+   * - Level
+     - Width x height (um)
+     - Signal pins
+   * - ``bahia_mcf``
+     - 542.592 x 247.320
+     - 982, on M4 (west and east), M5 and M7 (south)
+   * - ``mcf_lane``
+     - 125.442 x 98.280
+     - 292, all on M5 at the north edge
+
+.. list-table:: Top pins by edge (handoff_1)
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Edge
+     - Ports
+     - Position (um from the south-west corner)
+   * - west
+     - ``smpK_data``, ``smpK_valid`` (K = 0..7)
+     - K = 0..3 at y 46 to 108, K = 4..7 at y 139 to 201, about 19.5 um
+       apart
+   * - west
+     - ``ups_sum``, ``ups_tag``, ``ups_valid``
+     - y 122.2 to 127.1, on the spine
+   * - west
+     - ``cap_in[255:0]``
+     - spread over y 1.0 to 246.3
+   * - east
+     - ``dns_sum``, ``dns_tag``, ``dns_valid``
+     - y 122.9 to 127.8, facing ``ups`` for a chained board
+   * - east
+     - ``cap_out[255:0]``
+     - spread over y 1.0 to 246.3
+   * - south
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``
+     - x 270.4 to 271.4
+   * - south
+     - APB (``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``,
+       ``prdata``, ``pready``, ``pslverr``)
+     - x 241.6 to 301.1
+   * - south
+     - ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
+     - x 241.4 to 242.6 (inputs), 270.0 to 301.3 (outputs)
+
+Power
+-----
+
+The block has one supply, VDD at 0.63 to 0.77 V over the corners, and VSS.
+Both are pins on the top's M9 straps, which the chip's bumps feed directly.
+M8 and M9 carry only the power mesh, and no signal of the block is routed
+above M7.
+
+.. list-table:: Supply pins (handoff_1)
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Straps
+   * - ``bahia_mcf``
+     - VDD
+     - 62 on M9, 1.6 um wide, 8.64 um pitch from x = 5.60, full height
+   * - ``bahia_mcf``
+     - VSS
+     - 63 on M9, 1.6 um wide, 8.64 um pitch from x = 1.28, full height
+   * - ``mcf_lane``
+     - VDD, VSS
+     - 45 each on M5, 0.12 um wide, 2.688 um pitch per rail
+
+The drop was judged with 53 VDD and 52 VSS bumps on a checkerboard of
+35 um pitch, so that bumps of one rail stand about 50 um apart, each a 16 um
+pad over the M9 straps. Their feed points are listed in
+``signoff/bahia_mcf_power.toml``, which ``make top-power`` writes from the
+final layout. Sign-off judged the drop with this pattern, so the chip's bumps
+over the block should be at least as dense. With each lane at the power of its own run the drop is still
+over the top's 2.5% share (3.63% on VDD, 4.37% on VSS in *top_signoff_1*),
+which the new grid is meant to cure.
+
+Clocks
+------
+
+.. list-table:: Clock insertion delay in the views (ps, handoff_1, revision A)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Early
+     - Late
+     - Minimum period in the view
+   * - ``clk``
+     - SS
+     - 576.5
+     - 688.8
+     - 814.4
+   * - ``clk``
+     - TT
+     - 408.5
+     - 492.4
+     - 575.5
+   * - ``clk``
+     - FF
+     - 310.5
+     - 379.2
+     - 443.3
+   * - ``pclk``
+     - SS
+     - 183.3
+     - 202.8
+     - 438.2
+   * - ``pclk``
+     - TT
+     - 127.8
+     - 145.0
+     - 305.0
+   * - ``pclk``
+     - FF
+     - 95.5
+     - 111.4
+     - 231.4
+   * - lane ``clk``
+     - SS
+     - 237.9
+     - 291.1
+     - 863.7
+   * - lane ``clk``
+     - TT
+     - 167.8
+     - 205.0
+     - 611.5
+   * - lane ``clk``
+     - FF
+     - 126.5
+     - 156.3
+     - 484.0
+
+Early and late are the models' shortest and longest clock tree paths at zero
+input slew, with the 5% derates included. The top's ``clk`` tree reaches the
+lanes' registers through their own trees, which is why its figures hold the
+lane's. ``clk`` has a period of 889 ps in functional mode, and ``pclk`` 10 ns,
+asynchronous to it. Both run at 10 ns in shift mode. The chip should balance
+its own registers that talk to the block's ports against the late figure.
+
+Port budgets
+------------
+
+These are the delays that sign-off applied at the top's ports
+(``signoff/bahia_mcf.limits.toml`` and the constraints). Outside the block
+the chip has the rest of the cycle. Inputs are driven by a BUFx2_ASAP7_75t_R
+and outputs carry 4 fF in every case, and uncertainty is 27 ps for setup and
+8 ps for hold, with 5% derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 22 22
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``smp*``
+     - func
+     - clk
+     - 0 to 0.36
+     - -
+   * - ``ups_*``, ``cap_in``, ``dns_*``, ``cap_out``
+     - func
+     - clk
+     - 0 to 0.44
+     - 0 to 0.44
+   * - APB
+     - func
+     - pclk
+     - 0 to 4.0
+     - 0 to 4.0
+   * - ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - func
+     - clk
+     - 0 to 0.356
+     - 0 to 0.356
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - func
+     - pclk
+     - 0 to 4.0
+     - 0 to 4.0
+   * - every port
+     - shift
+     - its domain
+     - 0 to 4.0
+     - 0 to 4.0
+
+``rst_n`` and ``presetn`` have no budget. Their wires inside the block are
+bounded to 889 ps, and they are not checked for hold.
+
+Resets
+------
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Both are
+active low, may assert at any time, and are released through a two-flop
+synchronizer in their own domain. The clk domain stays in reset until the
+second rising edge of ``clk`` after ``rst_n`` rises. Every other register
+takes a synchronous reset from its synchronizer, because no scan flop of the
+kit has an asynchronous reset, so the registers are reset only on clock
+edges while the reset is asserted.
+
+A reset of one domain leaves the other running. While ``rst_n`` is low,
+``dns_valid`` and ``cap_out`` are 0 and every APB access answers
+``pslverr``. The SRAMs keep their contents over any reset. After ``rst_n``
+the block locks again on the next ``smp0_valid``.
+
+Scan and test mode
+------------------
+
+Scan is mux-D with SDFHx1 flops, which have only a QN output, so each flop
+passes its bit inverted. ``scan_en`` selects shift in every flop and forces
+every clock gate open. There is no other test mode pin.
+
+.. list-table:: Scan chains (run own_checks_1)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Contents
+   * - 0 to 3
+     - clk
+     - chain ``c`` of lane 0, then of lanes 1 to 7, 624 or 625 flops a lane
+   * - 4
+     - clk
+     - the top's own clk registers (3,799)
+   * - 5
+     - pclk
+     - the top's own pclk registers (86)
+
+In shift mode ``scan_en`` is 1 and both clocks run at 10 ns, and sign-off
+timed that mode with the budgets above. Capture runs in functional mode.
+
+Revision B1
+-----------
+
+B1 is a metal-only change of A, described in eco/b1/README.rst. On a low
+clamp, bit 0 of I and Q at the saturator gives -32767 in place of -32768,
+and a lane's history moves only on a valid sample (Interface, slot timing). It is built
+from spare cells on A's routed databases, so pins, outline, supplies and
+constraints are those of A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - B1 against A
+   * - GDS through M1 and cell placements
+     - identical at both levels (xor-lane and xor-top in handoff_1)
+   * - lane LEF
+     - identical to A's (handoff_1)
+   * - spare cells used
+     - lane: ``spare_42_nor2`` and ``spare_42_inv`` (spares-lane-b1 in
+       handoff_1), leaving 2.41% of the lane's cell area in spares
+   * - timing views
+     - B1's own, written the same way, since the changed paths differ
+
+Estimates
+---------
+
+The SRAMs (fakeram_256x128 and fakeregfile_128x64) have typical timing
+views only. Their arcs take a 10% derate each way at every corner in place
+of the 5% of the logic, and their power is taken as 6 mW and 3 mW. Every
+lane figure that includes an SRAM arc, and so each lane and top timing view
+at SS and FF, is an estimate until corner views of the memories exist.
