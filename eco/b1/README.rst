@@ -72,8 +72,9 @@ Bench results
 ~~~~~~~~~~~~~
 
 These come from ``make b1-sim`` and ``make b1-sim-against-a`` on an export of
-commit 5429edb, with Verilator 5.046 building with four jobs. Each build took
-about a minute, and the times below are those of the runs alone.
+commit c50ad89, with Verilator 5.046 building with four jobs. The two builds
+took 67 s and 58 s on a shared machine, and the times below are those of the
+runs alone.
 
 .. list-table:: Patched bench on the patched RTL
    :header-rows: 1
@@ -85,15 +86,15 @@ about a minute, and the times below are those of the runs alone.
      - Checked at the port
    * - ``workload``
      - pass
-     - 2.3
+     - 1.5
      -
    * - ``order_step_swap``
      - pass
-     - 4.7
+     - 4.2
      -
    * - ``gaps``, ``gaps_b1``
      - pass
-     - 1.7, 1.6
+     - 1.9, 2.1
      -
    * - ``two_board``
      - pass
@@ -101,27 +102,27 @@ about a minute, and the times below are those of the runs alone.
      - 3,336 saturated values
    * - ``taps``
      - pass
-     - 2.0
+     - 2.8
      -
    * - ``clk_reset``
      - pass
-     - 1.8
+     - 1.7
      -
    * - ``apb_reset``
      - pass
-     - 1.2
-     - 29,479 saturated values
+     - 1.7
+     - 32,359 saturated values
    * - ``saturate``, ``saturate_b1``
      - pass
-     - 1.3, 1.5
+     - 1.6, 1.4
      - 4,134 saturated values
    * - ``status``
      - pass
-     - 1.6
+     - 1.8
      -
    * - ``low_clamp``
      - pass
-     - 1.0
+     - 1.2
      - 2,858 saturated values, 2,058 of them at full negative scale, all
        -32767 in I and Q
    * - ``gap_delays``
@@ -144,18 +145,18 @@ about a minute, and the times below are those of the runs alone.
        full negative check (8 failures each)
    * - ``low_clamp +rev=a``
      - pass
-     - 1.0
+     - 1.1
      -
    * - ``gap_delays``
      - fail
-     - 1.8
+     - 2.0
      - slot 5767, a probe of delay 0 in a slot without a sample shows the
        zero that A stores (10 probe failures). Later probes of delays 2 to
        31 show the sample one valid sample nearer, or the zero when the gap
        lies exactly at their delay.
    * - ``gap_delays +rev=a``
      - pass
-     - 2.1
+     - 2.3
      -
 
 The other failures on A are the model comparisons of the same outputs, and
