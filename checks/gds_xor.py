@@ -190,7 +190,10 @@ def compare(args):
         for (string, x, y), count in list((key, count) for key, count in texts.items() if count)[:args.show]:
             side = "first" if count > 0 else "second"
             lines.append(f"      label {string} at ({x * dbu:.3f}, {y * dbu:.3f}) only in the {side}")
-        diff_layout.insert(diff_top.cell_index(), diff_layout.layer(layer[0], layer[1]), flat)
+        # Inserted polygon by polygon: a deep region would bring its whole hierarchy along.
+        diff_shapes = diff_top.shapes(diff_layout.layer(layer[0], layer[1]))
+        for polygon in flat.each():
+            diff_shapes.insert(polygon)
 
     # Cell placements
     first_places = placements(first, args.via_prefix)
