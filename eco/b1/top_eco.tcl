@@ -37,8 +37,9 @@ dict for {side entry} $sides {
 # takes over the loads of revision A's bit 0 gate, the one cell that reads
 # dns_bit0, so that the repeater chain from there to the register at the die
 # edge stays as it is. Driving that wire from a spare inverter cost up to
-# 240 ps at SS. The old gate stays in place with no load. The spares come
-# from the group nearest the flag drivers and the chain's first cell.
+# 240 ps at SS. The old gate stays in place with no load. The inverter is
+# the free one nearest the chain's first cell, and the NOR the one nearest
+# the inverter, from the same group where it is free.
 global_route -start_incremental
 
 dict for {side entry} $sides {
@@ -70,18 +71,9 @@ dict for {side entry} $sides {
     }
   }
 
-  set points {}
-  foreach net [list $low $high $bit_zero] {
-    lappend points [inst_centre [[net_driver $net] getInst]]
-  }
-  foreach {inst pin} $loads {
-    lappend points [inst_centre $inst]
-  }
-  set centre [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
-                   [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
-
-  set nor [take_spare a nor3 $centre "NOR of sat_low_$side, sat_high_$side and dns_bit0_$side"]
-  set inverter [take_spare a inv $centre "bit 0 of [string toupper $side], in place of [$old_gate getName]"]
+  set loads_centre [net_centre [lindex $old_output 0] $old_gate]
+  set inverter [take_spare a inv $loads_centre "bit 0 of [string toupper $side], in place of [$old_gate getName]"]
+  set nor [take_spare a nor3 [inst_centre $inverter] "NOR of sat_low_$side, sat_high_$side and dns_bit0_$side"]
   set nor_net [new_net b1_bit0_${side}_n]
   set bit_net [new_net b1_bit0_$side]
   move_pin $nor A1 $low
