@@ -9,11 +9,10 @@ scan tester. Port functions and registers are in the interface
 specification, and the sizes are derived in the plan.
 
 Figures on this page come from the hand-off run (runs/handoff_1.rst, named
-*handoff_1* below), which wrote the top's views from revision A's final
-databases, the layouts of the run *top_signoff_1* built from the frozen RTL
-(commit 0f7152d). The top is being rebuilt with a new power grid and clock
-tree, so its clock figures will change with the next hand-off, while the
-outline and pins should not.
+*handoff_1* below). It wrote the top's views from revision A's final
+databases on the frozen RTL (commit 0f7152d), with the top as rebuilt with
+its new power grid and clock tree. Its first views, on the top of
+*top_signoff_1*, had the same outline and pins and earlier clocks.
 
 Deliverables
 ------------
@@ -118,10 +117,10 @@ above M7.
      - Straps
    * - ``bahia_mcf``
      - VDD
-     - 62 on M9, 1.6 um wide, 8.64 um pitch from x = 5.60, full height
+     - 125 on M9, 1.16 um wide, 4.32 um pitch from x = 3.66, full height
    * - ``bahia_mcf``
      - VSS
-     - 63 on M9, 1.6 um wide, 8.64 um pitch from x = 1.28, full height
+     - 125 on M9, 1.16 um wide, 4.32 um pitch from x = 1.50, full height
    * - ``mcf_lane``
      - VDD, VSS
      - 45 each on M5, 0.12 um wide, 2.688 um pitch per rail
@@ -130,10 +129,9 @@ The drop was judged with 53 VDD and 52 VSS bumps on a checkerboard of
 35 um pitch, so that bumps of one rail stand about 50 um apart, each a 16 um
 pad over the M9 straps. Their feed points are listed in
 ``signoff/bahia_mcf_power.toml``, which ``make top-power`` writes from the
-final layout. Sign-off judged the drop with this pattern, so the chip's bumps
-over the block should be at least as dense. With each lane at the power of its own run the drop is still
-over the top's 2.5% share (3.63% on VDD, 4.37% on VSS in *top_signoff_1*),
-which the new grid is meant to cure.
+final layout. The chip's bumps over the block should be at least as dense.
+The drop on the new grid is judged by the top's own sign-off, not by this
+run.
 
 Clocks
 ------
@@ -148,34 +146,34 @@ Clocks
      - Minimum period in the view
    * - ``clk``
      - SS
-     - 576.5
-     - 688.8
-     - 814.4
+     - 673.4
+     - 759.6
+     - 851.1
    * - ``clk``
      - TT
-     - 408.5
-     - 492.4
-     - 575.5
+     - 478.6
+     - 545.0
+     - 601.1
    * - ``clk``
      - FF
-     - 310.5
-     - 379.2
-     - 443.3
+     - 361.6
+     - 420.5
+     - 464.6
    * - ``pclk``
      - SS
-     - 183.3
-     - 202.8
-     - 438.2
+     - 201.1
+     - 210.7
+     - 423.2
    * - ``pclk``
      - TT
-     - 127.8
-     - 145.0
-     - 305.0
+     - 140.6
+     - 148.7
+     - 294.0
    * - ``pclk``
      - FF
-     - 95.5
-     - 111.4
-     - 231.4
+     - 105.2
+     - 113.6
+     - 221.2
    * - lane ``clk``
      - SS
      - 237.9
@@ -196,8 +194,13 @@ Early and late are the models' shortest and longest clock tree paths at zero
 input slew, with the 5% derates included. The top's ``clk`` tree reaches the
 lanes' registers through their own trees, which is why its figures hold the
 lane's. ``clk`` has a period of 889 ps in functional mode, and ``pclk`` 10 ns,
-asynchronous to it. Both run at 10 ns in shift mode. The chip should balance
-its own registers that talk to the block's ports against the late figure.
+asynchronous to it. Both run at 10 ns in shift mode.
+
+Port budgets count from the mean clock arrival at the block's registers. The
+layout flow's final report of the same layout gives it as 720.6 ps at SS and
+389.5 ps at FF for ``clk``, and 217.4 and 114.9 ps for ``pclk``, without
+derates. The chip's registers at the block's ports should be balanced to
+that point.
 
 Port budgets
 ------------
@@ -298,9 +301,9 @@ Revision B1
 
 B1 is a metal-only change of A, described in eco/b1/README.rst. On a low
 clamp, bit 0 of I and Q at the saturator gives -32767 in place of -32768,
-and a lane's history moves only on a valid sample (Interface, slot timing). It is built
-from spare cells on A's routed databases, so pins, outline, supplies and
-constraints are those of A.
+and a lane's history moves only on a valid sample (Interface, slot timing).
+It is built from spare cells on A's routed databases, so pins, outline,
+supplies and constraints are those of A.
 
 .. list-table::
    :header-rows: 1
@@ -310,11 +313,12 @@ constraints are those of A.
      - B1 against A
    * - GDS through M1 and cell placements
      - identical at both levels (xor-lane and xor-top in handoff_1)
-   * - lane LEF
-     - identical to A's (handoff_1)
+   * - LEF views
+     - identical to A's at both levels (handoff_1)
    * - spare cells used
-     - lane: ``spare_42_nor2`` and ``spare_42_inv`` (spares-lane-b1 in
-       handoff_1), leaving 2.41% of the lane's cell area in spares
+     - ``spare_42_nor2`` and ``spare_42_inv`` in the lane, leaving 2.41% of
+       its cell area in free spares, and the NOR3 and inverter of groups 94
+       and 95 at the top, leaving 4.10% (spare reports in handoff_1)
    * - timing views
      - B1's own, written the same way, since the changed paths differ
 

@@ -4,8 +4,10 @@ Hand-off views, XOR through M1 and spare reports
 This run wrote the top's own LEF and Liberty for revisions A and B1, filled
 the hand-off folders of both levels and both revisions, compared A's and
 B1's GDS through M1 and reported the spare cells of every level. It ran
-while this record's commits (dc495d4 to 503c005) went in, and each folder's
-MANIFEST names the commit it was written at. The layouts were these:
+while this record's commits (dc495d4 onwards) went in, and each folder's
+MANIFEST names the commit it was written at. The top was rebuilt with its
+new power grid and clock tree while the run went on, and B1's top was made
+again on it, so the top's steps ran twice. The layouts were these:
 
 .. list-table::
    :header-rows: 1
@@ -14,26 +16,33 @@ MANIFEST names the commit it was written at. The layouts were these:
    * - Layout
      - Files, GDS checksum (sha256, first digits)
      - Made by
-   * - A
+   * - A, first
      - ``build/{mcf_lane,bahia_mcf}/layout/final.*`` of 19:47 and 19:50,
        lane e3c4d6d9, top 42d3ce67
      - the rebuild of *top_signoff_1*, frozen RTL (0f7152d)
-   * - B1
+   * - B1, first
      - ``build/b1/{mcf_lane,bahia_mcf}/layout/final.*`` of 21:55 and 21:56,
        lane 82dd7ed5, top 86ae91db
      - the B1 ECO targets on A's databases (85474b4)
+   * - A, rebuilt top
+     - ``build/bahia_mcf/layout/final.*`` of 22:25, top 84e38047
+     - the top's rebuild with the new grid and tree, on the same lane
+   * - B1, rebuilt top
+     - ``build/b1/bahia_mcf/layout/final.*`` of 22:41, top 8935a9f3
+     - the B1 ECO on the rebuilt top, on the same B1 lane
 
 The layouts were taken as they stood. Their sources are newer than the
 databases, so a plain ``make handoff`` would have rebuilt both levels of A
 from synthesis, and we ran the targets with ``-o`` on every layout file and
-lane view instead. The top is about to be rebuilt with a new grid and tree,
-and everything here has to be made again from that database.
+lane view instead. The hand-off folders now hold the rebuilt tops and the
+lanes above. A's top was built once more from 22:50 to 22:53 (GDS 2eaa0a6c),
+after these runs, and nothing here covers that layout.
 
 Top views
 ---------
 
 ``make top-views`` and ``make top-views-b1`` ran ``flow/bahia_mcf/views.tcl``
-once for each corner, 4 threads each, in 4 to 6 s a session. Each session
+once for each corner, 4 threads each, in 4 to 9 s a session. Each session
 dropped the one ``set_driving_cell`` line from its copy of the constraints.
 The fast view carries fast delays (below), so the corners did not mix.
 
@@ -45,28 +54,43 @@ The fast view carries fast delays (below), so the corners did not mix.
      - clk late
      - pclk early
      - pclk late
-   * - A, SS
+   * - A first, SS
      - 576.5
      - 688.8
      - 183.3
      - 202.8
-   * - A, TT
-     - 408.5
-     - 492.4
-     - 127.8
-     - 145.0
-   * - A, FF
+   * - A first, FF
      - 310.5
      - 379.2
      - 95.5
      - 111.4
-   * - B1, SS
-     - 576.6
-     - 688.8
-     - 183.3
-     - 202.8
+   * - A rebuilt, SS
+     - 673.4
+     - 759.6
+     - 201.1
+     - 210.7
+   * - A rebuilt, TT
+     - 478.6
+     - 545.0
+     - 140.6
+     - 148.7
+   * - A rebuilt, FF
+     - 361.6
+     - 420.5
+     - 105.2
+     - 113.6
+   * - B1 rebuilt, SS
+     - 673.4
+     - 759.6
+     - 201.1
+     - 210.7
 
-B1's top LEF is identical to A's but for its header, and so is B1's lane LEF.
+The rebuilt top has the first one's outline, and its pins lie on the same
+edges, layers and spans. Its M9 supply straps are now 125 a rail, 1.16 um
+wide at 4.32 um pitch, in place of 62 and 63 at 1.6 um and 8.64 um. B1's top
+LEF is identical to A's but for its header, both times, and B1's lane LEF is
+identical to A's.
+
 Each session warned that exceptions written with ``-to`` are left out of the
 model (the clk and pclk crossing bounds of the common constraints), and that
 some lane pins of the top (``cfg_in_valid`` with ``scan_in[1]`` of six lanes,
@@ -108,12 +132,15 @@ and the placement of every cell that is not a router's via.
    * - ``xor-lane``, A against B1
      - PASS
      - 160,151 placements
-   * - ``xor-top``, A against A
+   * - ``xor-top``, A against A, first top
      - PASS
      - 9 min 15 s, 1,166,213 placements
-   * - ``xor-top``, A against B1
+   * - ``xor-top``, A against B1, first tops
      - PASS
      - about 9 min, 1,166,213 placements
+   * - ``xor-top``, A against B1, rebuilt tops
+     - PASS
+     - about 9 min, 1,165,106 placements
    * - ``xor-top``, A against one INVx1 moved by 54 nm inside the lane cell
      - FAIL
      - 570 differences on 16 layers, eight times over, and one placement
@@ -135,7 +162,14 @@ labels of its pins among them.
 
 At the top the inverter moved in all eight lanes, and the check named it
 once, as ``mcf_lane/INVx1_ASAP7_75t_R`` at (67.662, 49.140) against
-(67.716, 49.140). A missing file, a LEF in place of a GDS, an empty file and
+(67.716, 49.140).
+
+One more run of ``xor-top`` began while B1's top was being made again on
+the rebuilt A, and read a B1 GDS of 22:36 that its own DEF of 22:41 then
+replaced. It reported 1,160,476 label differences on 1/251 before we stopped
+it, and the rerun on the settled files is the one in the table.
+
+A missing file, a LEF in place of a GDS, an empty file and
 a missing layer map each stopped the check as unable to run (exit 2). The
 mutants were made with KLayout in ``build/h_handoff``. Most of the top's
 time goes into flattening the labels of the eight lanes.
@@ -159,7 +193,7 @@ Spare reports
      - 2,515.60
      - 2.42%
      - 12.53 um at (123.28, 96.12)
-   * - top, A
+   * - top, A first
      - 96
      - 135.77
      - 3,236.69
@@ -171,18 +205,31 @@ Spare reports
      - 2,515.60
      - 2.41%
      - 12.53 um
-   * - top, B1
+   * - top, B1 first
      - 96
      - 135.33
      - 3,236.69
      - 4.18%
      - 26.13 um
+   * - top, A rebuilt
+     - 96
+     - 135.77
+     - 3,297.25
+     - 4.12%
+     - 26.21 um at (171.32, 9.72)
+   * - top, B1 rebuilt
+     - 96
+     - 135.33
+     - 3,297.25
+     - 4.10%
+     - 26.21 um
 
 Every level passes 2% and 30 um. B1 uses ``spare_42_nor2`` and
 ``spare_42_inv`` in the lane and ``spare_94_nor3``, ``spare_94_inv``,
-``spare_95_nor3`` and ``spare_95_inv`` at the top, the cells that the dry run
-planned. The placed layouts' own figures were 2.59% and 11.96 um in the
-lane and 5.21% and 25.72 um at the top (*own_checks_1*). The shares are lower
+``spare_95_nor3`` and ``spare_95_inv`` at the top, on both tops, the cells
+that the dry run planned. The placed layouts' own figures were 2.59% and
+11.96 um in the lane and 5.21% and 25.72 um at the top (*own_checks_1*). The
+shares are lower
 here because the tree and repairs added cell area after placement, and the
 distances a little higher because the report measures along every row edge
 up to the rows' ends, where the flow's report takes points 1 um apart on
