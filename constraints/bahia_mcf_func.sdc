@@ -49,3 +49,14 @@ set_input_delay {*}$pclk_edge -max 4000 [get_ports {scan_in[5]}]
 set_input_delay {*}$pclk_edge -min 0 [get_ports {scan_in[5]}]
 set_output_delay {*}$pclk_edge -max 4000 [get_ports {scan_out[5]}]
 set_output_delay {*}$pclk_edge -min 0 [get_ports {scan_out[5]}]
+
+# Free scan enable
+# With scan_en left free in the layout flow, scan_en also reaches chain 5 and
+# the bridge's clock gates on pclk, so it is budgeted against pclk as well,
+# as in the shift mode, and its hold into the pclk flops gets repaired.
+if {[info exists ::env(MCF_FREE_SCAN_ENABLE)] && $::env(MCF_FREE_SCAN_ENABLE)} {
+  set_input_delay {*}$pclk_edge -max 4000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$pclk_edge -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+  set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
