@@ -27,9 +27,10 @@ foreach rail [dict keys $straps] {
 
 # Bumps
 # VDD and VSS alternate on a square grid, a checkerboard, so that bumps of
-# one rail stand the pitch times the square root of two apart. A bump feeds
-# its rail wherever a strap runs under its pad: each strap under the pad
-# gets feed points at a third and at two thirds of its length there.
+# one rail stand the pitch times the square root of two apart. A bump lands
+# on every upright strap of its rail that lies under its pad with its whole
+# width, through a V9 array along the whole overlap, so such a strap gets a
+# feed point every BUMP_FEED_STEP there.
 set pitch [ord::microns_to_dbu $::env(BUMP_PITCH)]
 set half_pad [expr {[ord::microns_to_dbu $::env(BUMP_PAD)] / 2}]
 set die [$block getDieArea]
@@ -48,19 +49,17 @@ for {set row 0} {$row < $rows} {incr row} {
     set fed 0
     foreach strap [dict get $straps $rail] {
       lassign $strap x_low y_low x_high y_high
-      set x_low [expr {max($x_low, $x - $half_pad)}]
-      set x_high [expr {min($x_high, $x + $half_pad)}]
-      set y_low [expr {max($y_low, $y - $half_pad)}]
-      set y_high [expr {min($y_high, $y + $half_pad)}]
-      if {$x_low >= $x_high || $y_low >= $y_high} {
+      if {$x_low < $x - $half_pad || $x_high > $x + $half_pad} {
         continue
       }
-      foreach share {0.333 0.667} {
-        if {$x_high - $x_low > $y_high - $y_low} {
-          set point [list [expr {$x_low + $share * ($x_high - $x_low)}] [expr {($y_low + $y_high) / 2.0}]]
-        } else {
-          set point [list [expr {($x_low + $x_high) / 2.0}] [expr {$y_low + $share * ($y_high - $y_low)}]]
-        }
+      set y_low [expr {max($y_low, $y - $half_pad)}]
+      set y_high [expr {min($y_high, $y + $half_pad)}]
+      if {$y_low >= $y_high} {
+        continue
+      }
+      set step [ord::microns_to_dbu $::env(BUMP_FEED_STEP)]
+      for {set y_feed [expr {$y_low + $step / 2}]} {$y_feed + $step / 2 <= $y_high} {incr y_feed $step} {
+        set point [list [expr {($x_low + $x_high) / 2.0}] $y_feed]
         dict lappend points $rail [lmap value $point {ord::dbu_to_microns [expr {round($value)}]}]
       }
       incr fed

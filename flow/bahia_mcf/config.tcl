@@ -124,3 +124,6 @@ env_default FILL_CELLS [concat {*}[lmap vt $::env(ASAP7_USE_VT) {
 env_default BUMP_PITCH 35.0
 env_default BUMP_PAD 16.0
 env_default BUMP_LAYER M9
+# The sign-off takes a feed point as a 1.6 um square, so points 1.6 um apart
+# tile the strap under the pad.
+env_default BUMP_FEED_STEP 1.6
