@@ -103,7 +103,7 @@ proc report_top_stage {stage} {
     dict set figures bit_zero_[string map {\[ _ \] ""} $port]_slow_setup_ps [format %.1f $slack]
   }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set figures [dict merge $figures [tree_figures]]
+    set figures [dict merge $figures [tree_figures] [hold_buffer_figures]]
   }
   dict for {name value} $figures {
     puts $stream [format "%-36s %s" $name $value]
@@ -184,6 +184,26 @@ proc lane_register_latency {corner} {
     error "no ${corner}_clock_latency_ps in $::env(LANE_CLOCK_REPORT)"
   }
   return $latency
+}
+
+# Hold buffers from timing repair, in all and on paths from an input port or
+# to an output port
+proc hold_buffer_figures {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      dict set buffers [$inst getName] 1
+    }
+  }
+  set at_ports 0
+  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
+                       [get_fanin -to [all_outputs] -only_cells]] {
+    if {[dict exists $buffers [get_full_name $cell]]} {
+      incr at_ports
+      dict unset buffers [get_full_name $cell]
+    }
+  }
+  return [dict create hold_buffers [expr {[dict size $buffers] + $at_ports}] hold_buffers_at_ports $at_ports]
 }
 
 # Clock figures of clk and pclk by corner: the mean arrival and the spread at
