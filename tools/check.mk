@@ -85,9 +85,11 @@ fourstate-rtl: $(CELL_MODELS)/models.f
 	$(call run_poppy,fourstate_tb,$(FOURSTATE)/rtl.log,FOURSTATE PASS,\
 	  checks/fourstate_tb.sv $(TOP_RTL) $(MACRO_MODELS) -f $(CELL_MODELS)/models.f)
 
-fourstate-netlist: build/bahia_mcf/synth/bahia_mcf.v $(CELL_MODELS)/models.f
+FOURSTATE_NETLIST ?= build/bahia_mcf/synth/bahia_mcf.v
+
+fourstate-netlist: $(FOURSTATE_NETLIST) $(CELL_MODELS)/models.f
 	$(call run_poppy,fourstate_tb,$(FOURSTATE)/netlist.log,FOURSTATE PASS,\
-	  checks/fourstate_tb.sv build/bahia_mcf/synth/bahia_mcf.v $(LANE_RTL) $(MACRO_MODELS) -f $(CELL_MODELS)/models.f)
+	  checks/fourstate_tb.sv $(FOURSTATE_NETLIST) $(LANE_RTL) $(MACRO_MODELS) -f $(CELL_MODELS)/models.f)
 
 # Scan shift through every chain
 # The script traces the chains in the netlist and writes a bench that shifts
@@ -99,7 +101,9 @@ TOP_SCAN_NETLIST := $(SCAN_SHIFT)/bahia_mcf.v
 LANE_SCAN_NETLIST := $(SCAN_SHIFT)/mcf_lane.v
 
 # The final netlists without fill and tap cells, which have no logic
-$(SCAN_SHIFT)/%.v: build/%/layout/final.v
+SCAN_LAYOUTS ?= build
+
+$(SCAN_SHIFT)/%.v: $(SCAN_LAYOUTS)/%/layout/final.v
 	@mkdir -p $(@D)
 	grep -v -E '^ *(FILLER|TAPCELL)[A-Za-z0-9_]* [A-Za-z0-9_]+ \(\);' $< > $@
 
