@@ -41,25 +41,81 @@ early-signoff: build/mcf_lane/layout/2_place.def build/bahia_mcf/synth/bahia_mcf
 	signoff run signoff/mcf_lane.toml --early build/mcf_lane/layout/2_place.def
 	signoff run signoff/bahia_mcf.toml --early build/bahia_mcf/synth/bahia_mcf.v
 
-# Whole sign-off from a clean checkout: both levels to GDS, the sign-off
-# command at each level, then the project's own checks. Every step runs even
-# after a failure, and the summary lists what failed.
-SIGNOFF_STEPS := signoff-lane signoff-top fourstate scan-shift-lane scan-shift-top \
-                 targets-lane targets-top shift-timing-lane shift-timing-top flat-timing
+# Whole sign-off from a clean checkout: revision A and then B1, both levels
+# to GDS, the sign-off command at each, then the project's own checks on all
+# four. Every layout is built first. A lane's whole run ends before its top's
+# starts, since the top's levels check reads the lane's report, and A's top
+# and B1's lane run side by side. Every step runs even after a failure, and
+# the summary lists what failed.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_MAKE := $(MAKE) --no-print-directory
 
-.PHONY: signoff signoff-lane signoff-top
+SIGNOFF_LAYOUTS := lane-final lane-views top-final b1-rtl b1-tree b1-lane-eco b1-views b1-top-eco
+SIGNOFF_PHASE_1 := layouts
+SIGNOFF_PHASE_2 := signoff-lane
+SIGNOFF_PHASE_3 := signoff-top signoff-b1-lane
+SIGNOFF_PHASE_4 := signoff-b1-top own-a own-b1
+
+OWN_A := fourstate scan-shift-lane scan-shift-top targets-lane targets-top \
+         shift-timing-lane shift-timing-top flat-timing spares-lane spares-top
+OWN_B1 := b1-fourstate b1-scan-shift b1-targets b1-shift-timing b1-flat-timing b1-equiv-routed \
+          spares-lane-b1 spares-top-b1 xor-lane xor-top
+
+.PHONY: signoff layouts own-a own-b1 signoff-lane signoff-top \
+        b1-fourstate b1-scan-shift b1-targets b1-shift-timing b1-flat-timing
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/failed; \
+	for phase in "$(SIGNOFF_PHASE_1)" "$(SIGNOFF_PHASE_2)" "$(SIGNOFF_PHASE_3)" "$(SIGNOFF_PHASE_4)"; do \
+	  pids=""; \
+	  for step in $$phase; do \
+	    echo "== $$step (log $(SIGNOFF_LOGS)/$$step.log)"; \
+	    { $(SIGNOFF_MAKE) $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 || echo $$step >> $(SIGNOFF_LOGS)/failed; } & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  wait $$pids; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+layouts:
+	$(SIGNOFF_MAKE) $(SIGNOFF_LAYOUTS)
+
+own-a own-b1:
+	@failed=""; \
+	for step in $(if $(filter own-a,$@),$(OWN_A),$(OWN_B1)); do \
+	  echo "== $$step"; \
+	  $(SIGNOFF_MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi
+
 signoff-lane: lane-final lane-views
-	signoff run signoff/mcf_lane.toml --out build/signoff/mcf_lane
+	signoff run signoff/mcf_lane.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/mcf_lane
 
 signoff-top: top-final
-	signoff run signoff/bahia_mcf.toml --out build/signoff/bahia_mcf
+	signoff run signoff/bahia_mcf.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/bahia_mcf
+
+# The project's own checks on revision B1's layouts, in folders of their own
+B1_LAYOUTS := build/b1
+
+b1-fourstate: b1-rtl
+	$(SIGNOFF_MAKE) fourstate FOURSTATE=build/fourstate_b1 TOP_RTL="$(B1_TOP_RTL)" LANE_RTL="$(B1_LANE_RTL)" \
+	  FOURSTATE_NETLIST=$(B1)/dry_run/bahia_mcf/bahia_mcf.v
+
+b1-scan-shift:
+	$(SIGNOFF_MAKE) scan-shift SCAN_SHIFT=build/scan_shift_b1 SCAN_LAYOUTS=$(B1_LAYOUTS)
+
+b1-targets:
+	$(SIGNOFF_MAKE) targets-lane targets-top TARGETS_OUT=build/targets_b1 \
+	  TARGETS_LANE_DEF=$(B1_LAYOUTS)/mcf_lane/layout/final.def TARGETS_TOP_DEF=$(B1_LAYOUTS)/bahia_mcf/layout/final.def
+
+B1_TIMING := TIMING_OUT=build/checks_b1 \
+             TIMING_LANE_NETLIST=$(B1_LAYOUTS)/mcf_lane/layout/final.v TIMING_LANE_SPEF=$(B1_LAYOUTS)/mcf_lane/layout/final.spef \
+             TIMING_TOP_NETLIST=$(B1_LAYOUTS)/bahia_mcf/layout/final.v TIMING_TOP_SPEF=$(B1_LAYOUTS)/bahia_mcf/layout/final.spef
+
+b1-shift-timing:
+	$(SIGNOFF_MAKE) shift-timing-lane shift-timing-top $(B1_TIMING)
+
+b1-flat-timing:
+	$(SIGNOFF_MAKE) flat-timing $(B1_TIMING)
