@@ -35,9 +35,10 @@ and top_signoff_1).
      - The write address that each slot left is kept in the slot table, and
        the read address is that copy minus the delay. B1 only gates the
        advance.
-     - bench run ``gaps`` in A, and with ``+rev=b1`` on the B1 RTL; delays 0,
-       1, DMAX, DMAX + 1 and 255 at every position (passes in A; the B1 run
-       waits for the B1 build)
+     - bench run ``gaps`` in A; on the B1 RTL with the B1 bench (eco/b1),
+       ``gaps`` and ``gap_delays``: 16 delays from 0 to 255 with gaps at
+       every chain position (pass; ``gap_delays`` fails on A's RTL as it
+       should)
    * - R3
      - Upstream sums reach the first lane 35 + L cycles after it added the
        same output, and a buffer that only delays cannot fix that.
@@ -138,3 +139,44 @@ and top_signoff_1).
        once, half up, and the chain wraps modulo 2^24 with headroom for
        four boards.
      - bench run ``saturate`` with full-scale values (passes)
+
+Closure reviews
+---------------
+
+Two faults were found in revision A's layouts after the RTL freeze. The fix
+of the first changes the power plan, so it was read against the analysis
+figures by an engineer who had no part in it before the layout run. That
+reading found four figures of the plan wrong (since corrected) and asked for
+the analysis at the worst alignment of the M8 straps to the lanes' middle
+rows, which is in run record top_ir_1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 31 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - With each lane at its own 63.4 mW the top drops 3.63% on VDD and
+       4.37% on VSS. The analysis draws a lane's current from the middle of
+       each 0.12 um M5 pin, and the nearest six-cut stack lies up to 3.16 um
+       away on an 8.64 um M8 pitch.
+     - high
+     - M8 of 0.62 um at 3.24 um and M9 of 1.16 um at 4.32 um per rail
+       (1 um spacing, M8.S.8 and M9.S.8), six-cut stacks into the lanes and
+       two-cut stacks in the spine. Bumps feed every strap that lies fully
+       under a pad along the whole overlap.
+     - sign-off ``ir`` and ``drc`` at the top (run record top_ir_1, and the
+       whole sign-off in the run table)
+   * - C2
+     - The tree meets each lane's latest register (max_clock_tree_path), so
+       the top's registers arrive about 20 ps after the lanes' mean and port
+       paths miss hold by up to 18.2 ps in flat timing.
+     - medium
+     - A delay cell ahead of each lane's clock pin, sized so the lane's
+       registers meet the top's mean; scan_en budgeted against pclk in the
+       layout flow as in shift mode.
+     - own flat-timing and shift-timing checks (run record top_clock_1)

@@ -337,12 +337,67 @@ Power
 
 Lanes route signals on M1 to M5 and the top on M1 to M7, with the top's power
 mesh on M8 and M9. Signal routing starts at M2 at both levels, so a metal-only
-ECO never touches M1. A lane has M1 and M2 rails and M5 straps, which are also
-its supply pins. The top has rails and M5 straps in its own regions and an
-M8/M9 mesh over the die joined to every lane's M5 pins. The 3% static drop per
-rail is shared as 0.75% inside a lane and 2.25% at the top, since the drops
-add. SRAM power is taken as 6 mW per 256x128 and 3 mW per 128x64, 24 mW a
-lane.
+ECO never touches M1. A lane has M1 and M2 rails and 0.12 um M5 straps at
+2.688 um per rail, which are also its supply pins. The top has rails and M5
+straps in its own regions and an M8/M9 mesh over the die, joined to every
+lane's M5 pins by stacks through M6 and M7. The 3% static drop per rail is
+shared as 0.5% inside a lane and 2.5% at the top. The lane's own analysis
+feeds it along the whole length of its M5 pins, so the drop along those
+straps between the top's stacks counts at the top. SRAM power is taken as
+6 mW per 256x128 and 3 mW per 128x64, 24 mW a lane, and each lane counts at
+the power of its own sign-off run (63.4 mW, run record lane_signoff_2).
+
+Top grid
+~~~~~~~~
+
+The first grid had 1.6 um M8 and M9 straps at 8.64 um per rail, so each lane
+strap met a six-cut stack of its rail every 8.64 um. At each lane's own power
+it dropped 3.63% on VDD and 4.37% on VSS (run record top_ir_1). The sign-off's
+analysis draws a lane's current from the middle of each M5 pin, so nearly all
+of a lane's 90 mA per rail enters the mesh in one row across the lane. Three
+analyses of that layout, each with one part of the grid made ideal, split the
+drop as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - VDD (mV)
+     - VSS (mV)
+   * - the rest, mostly lane M5 straps from their middle to the nearest stack
+     - 8.4
+     - 16.9
+   * - six-cut stacks, M5 to M8
+     - 5.5
+     - 4.1
+   * - M8, M9 and bumps
+     - 11.5
+     - 9.6
+   * - whole drop
+     - 25.4
+     - 30.6
+
+VSS is worse because its nearest M8 strap lies 3.16 um from the lanes' middle
+row, against 1.16 um for VDD, and a 0.12 um M5 strap has 3.9 ohm per um. The
+grid was therefore changed at both causes.
+
+- M8 straps of 0.62 um at 3.24 um per rail, so every lane strap meets a stack
+  of each rail at most 1.62 um from any point.
+- M9 straps of 1.16 um at 4.32 um per rail, about 3.7 straps of a rail under
+  each 16 um bump pad in place of 1.85, and about five times the M8 to M9 via
+  arrays.
+- Long M8 and M9 edges need 1 um of spacing (M8.S.8, M9.S.8), which sets the
+  widths.
+- Stacks into the lanes keep six cuts, within the 0.64 um M6 pad height
+  (M6.W.2). In the spine and channels the top's own stacks take two cuts, so
+  that their M6 pads close fewer M6 tracks to the spine's signals.
+
+An analysis of this grid on the same routed layout gave 2.33% on VDD and
+2.28% on VSS, every lane within 0.12 points of the others (run record
+top_ir_1). M8 stays free of signals. Over the lanes the stack pads close
+about 30% of the M6 tracks and 9% of the M7 tracks, where the top's signals
+use 2.4% and 1.4% of them. In the spine the two-cut stacks close 14% of the
+M6 tracks, against 12% with the first grid.
 
 Test and ECO readiness
 ----------------------
