@@ -393,10 +393,14 @@ grid was therefore changed at both causes.
   that their M6 pads close fewer M6 tracks to the spine's signals.
 
 An analysis of this grid on the same routed layout gave 2.33% on VDD and
-2.28% on VSS, every lane within 0.12 points of the others (run record
-top_ir_1). M8 stays free of signals. Over the lanes the stack pads close
-about 30% of the M6 tracks and 9% of the M7 tracks, where the top's signals
-use 2.4% and 1.4% of them. In the spine the two-cut stacks close 14% of the
+2.28% on VSS, and 2.52% at the worst alignment of the M8 straps to the lanes'
+middle rows (run record top_ir_1). Bumps land on their straps through a V9
+array along the whole pad, so every strap that lies fully under a pad is fed
+along that length. On the layout built with this grid the sign-off read
+2.22% on VDD and 2.12% on VSS at 531.6 mW (run record top_ir_1). M8 stays
+free of signals. Over the lanes the stack pads close about 30% of the M6
+tracks and 9% of the M7 tracks, where the top's signals use 2.4% and 1.4% of
+them. In the spine the two-cut stacks close 14% of the
 M6 tracks, against 12% with the first grid.
 
 Test and ECO readiness
