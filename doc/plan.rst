@@ -298,9 +298,13 @@ pins near a tap SRAM's pins. Macros are placed N, FN, S or FS only.
 
 ``clk`` enters at the south centre, runs up the centre channel to the spine and
 is distributed along it to the top's registers and to each lane's clock pin at
-the middle of its spine edge. The top tree is balanced to the lanes' registers
-using the insertion delay in the lane's timing view. SRAM clock pins hang on
-the register tree. ``pclk`` is a small tree at the spine centre.
+the middle of its spine edge. The tree builder meets each lane's latest
+register, the max_clock_tree_path of the lane's timing view, which lies about
+23 ps after the lane's mean at SS. A delay cell ahead of each lane's clock
+pin therefore brings the lane's mean register latency, from the lane's own
+final report, to the mean of the top's registers, so the block has one mean
+clock arrival for its port budgets (run record top_clock_1). SRAM clock pins
+hang on the register tree. ``pclk`` is a small tree at the spine centre.
 
 The dns cycle
 ~~~~~~~~~~~~~
