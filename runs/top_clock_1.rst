@@ -45,9 +45,11 @@ flat run's port reference stays the mean over every register of the block.
 Results
 -------
 
-Layout of commit 200b8b6 with the new grid, clock figures from the flow's
-reports (mean arrivals in ps; the lanes' registers are pin plus 268.1 ps at
-SS and 142.1 ps at FF).
+Layout of commit 58b5c92 (the new grid, the lane clock fix, and scan_en
+budgeted against pclk in the layout flow), the same layout that the clean
+run of ``make signoff`` built. Clock figures come from the flow's stage
+reports, in ps; the lanes' registers are pin plus 268.1 ps at SS and
+142.1 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -58,45 +60,58 @@ SS and 142.1 ps at FF).
      - After route
    * - top's registers after the lanes' mean, SS
      - about +20
-     - +1.7
-     - -0.6
+     - -1.8
+     - -0.1
    * - top's registers after the lanes' mean, FF
      - about +10
-     - +2.3
-     - +0.7
+     - -2.9
+     - -2.3
    * - lanes' pins, spread at SS
      - 24.2
-     - 7.7
-     - 7.7
+     - 14.4
+     - 14.4
    * - farthest port register from the lanes' mean, SS
      - not reported
-     - -14.5
-     - -31.4
+     - +23.7
+     - -32.3
    * - farthest port register from the lanes' mean, FF
      - not reported
-     - +9.3
-     - -15.4
+     - -14.6
+     - -22.7
 
-One buffer went ahead of every lane (BUFx2 on lanes 0, 1, 4 and 5, BUFx4
-on lanes 2, 3, 6 and 7). After the skew fix, timing repair put 4,756 hold
-buffers into the top, 2,260 of them on paths from an input port or to an
-output port.
+Lanes 0, 2, 4 and 6 got one BUFx4 ahead of their clock pin, lanes 1, 3, 5
+and 7 a BUFx4 and a BUFx3 (LVT). After the skew fix, timing repair put 2,425
+hold buffers into the top at the tree stage, 1,328 of them on paths from an
+input port or to an output port, and 5,367 and 2,417 by the end of routing.
+
+The shift-timing check also failed on a second cause: scan_en was budgeted
+against clk only in the layout flow's constraints, so the flow never saw its
+hold into the bridge's SE pins on pclk, which missed by up to 10.2 ps at FF
+(12 endpoints, ``u_apb_bridge.command_addr[13]``). The layout flow now
+budgets it against pclk as well, as the shift mode does.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
+   * - Own check
      - Before
      - After
    * - flat timing, hold at SS
      - -18.2 ps (4 port paths)
-     - +24.75 ps, pass
+     - +14.50 ps, pass
    * - flat timing, hold at FF
      - 3 port paths miss
-     - +9.43 ps, pass
+     - +7.99 ps, pass
    * - flat timing, setup at SS
      - +25.8 ps
      - +25.80 ps
-   * - sign-off slack, top alone
-     - 42 of 42
-     - 42 of 42
+   * - shift timing of the top, hold at SS
+     - -17.6 ps (4)
+     - +14.20 ps, pass
+   * - shift timing of the top, hold at FF
+     - -8.9 ps (15)
+     - +7.99 ps, pass
+
+The sign-off's own timing of the top alone (slack, electrical, clocks) passed
+42 of 42, 13 of 13 and 16 of 16 items on the first layout with the fix
+(before the scan_en change), with 36.1 ps of setup and 9.3 ps of hold.
