@@ -99,3 +99,43 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0
      - 3,372
      - top_signoff_1
+   * - top drop split and grid candidates on the routed top
+     - d45e2d7
+     - analysis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_ir_1
+   * - top, new grid and lane clock cells, power and ir
+     - e6f0e51
+     - sign-off ir FAIL (2.65% VDD, 2.76% VSS, two feed points a strap)
+     - +27.3
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - -
+     - top_ir_1
+   * - top, the same, own flat and shift timing
+     - e6f0e51
+     - flat PASS, shift FAIL (scan_en into pclk SE, -10.2 ps at FF)
+     - +25.8
+     - 0
+     - -10.2
+     - 0
+     - 0
+     - -
+     - top_clock_1
+   * - top, scan_en on pclk, feed points along the pad
+     - 0690bfd
+     - ir PASS (2.22% VDD, 2.12% VSS); flat and shift PASS
+     - +28.5
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - -
+     - top_ir_1, top_clock_1
