@@ -31,3 +31,19 @@ mcf_lane,setup_slack_ns,0.033995
 mcf_lane,synth_cells,13093
 mcf_lane,timed_endpoints,11466
 mcf_lane,wire_length_um,150677
+mcf_lane_b1,bench_msps,140.607
+mcf_lane_b1,bench_traffic_end_ns,31969.4
+mcf_lane_b1,bench_traffic_start_ns,21301.4
+mcf_lane_b1,cell_area_um2,2576.42
+mcf_lane_b1,core_area_um2,11380.6
+mcf_lane_b1,die_area_um2,12328.4
+mcf_lane_b1,excepted_endpoints,504
+mcf_lane_b1,exceptions,6
+mcf_lane_b1,hold_slack_ns,0.00978
+mcf_lane_b1,max_delays_ns,10.889
+mcf_lane_b1,period_ns,0.889
+mcf_lane_b1,power_mw,63.3901
+mcf_lane_b1,setup_slack_ns,0.033997
+mcf_lane_b1,synth_cells,13095
+mcf_lane_b1,timed_endpoints,11466
+mcf_lane_b1,wire_length_um,150739
