@@ -38,8 +38,10 @@ dict for {side entry} $sides {
 # dns_bit0, so that the repeater chain from there to the register at the die
 # edge stays as it is. Driving that wire from a spare inverter cost up to
 # 240 ps at SS. The old gate stays in place with no load. The inverter is
-# the free one nearest the chain's first cell, and the NOR the one nearest
-# the inverter, from the same group where it is free.
+# the free one nearest the old gate, and the NOR the one nearest the
+# inverter, from the same group where it is free. Spares taken next to the
+# chain's first cell instead left the NOR with the flags' long wires, which
+# cost another 22 to 26 ps at SS where that cell lay 35 um from the old gate.
 global_route -start_incremental
 
 dict for {side entry} $sides {
@@ -71,8 +73,7 @@ dict for {side entry} $sides {
     }
   }
 
-  set loads_centre [net_centre [lindex $old_output 0] $old_gate]
-  set inverter [take_spare a inv $loads_centre "bit 0 of [string toupper $side], in place of [$old_gate getName]"]
+  set inverter [take_spare a inv [inst_centre $old_gate] "bit 0 of [string toupper $side], in place of [$old_gate getName]"]
   set nor [take_spare a nor3 [inst_centre $inverter] "NOR of sat_low_$side, sat_high_$side and dns_bit0_$side"]
   set nor_net [new_net b1_bit0_${side}_n]
   set bit_net [new_net b1_bit0_$side]
