@@ -11,9 +11,9 @@ RTL was not changed. The work is in commits 9d68669 (bench cases), 1b79f4f
 (planted faults) and 9a8a9f1 (a check that the back-to-back accesses really
 follow each other).
 
-The sign-off command reads its runs from ``designs/*.json``, which this work
-could not change, so every new test is a case inside one of the nine existing
-runs and no run was added.
+The sign-off command reads its runs from ``designs/*.json``, and every new
+test went in as a case inside one of the nine existing runs, so no run was
+added.
 
 Surviving mutants of the top
 ----------------------------
