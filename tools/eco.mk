@@ -220,7 +220,7 @@ $(B1_EQ_ROUTED)/bahia_mcf/passed: $(B1_ROUTED_NETLIST_bahia_mcf) $(B1)/rtl.appli
 B1_SIGNOFF_THREADS ?= 4
 
 signoff-b1-lane: b1-rtl b1-tree b1-dry-run-lane b1-lane-eco b1-views
-	signoff run signoff/mcf_lane_b1.toml -j $(B1_SIGNOFF_THREADS) --out $(B1)/signoff/mcf_lane
+	signoff run signoff/mcf_lane_b1.toml -j $(B1_SIGNOFF_THREADS) --record --out $(B1)/signoff/mcf_lane
 
 signoff-b1-top: b1-rtl b1-tree b1-dry-run-top b1-top-eco
-	signoff run signoff/bahia_mcf_b1.toml -j $(B1_SIGNOFF_THREADS) --out $(B1)/signoff/bahia_mcf
+	signoff run signoff/bahia_mcf_b1.toml -j $(B1_SIGNOFF_THREADS) --record --out $(B1)/signoff/bahia_mcf
