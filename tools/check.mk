@@ -81,15 +81,18 @@ FOURSTATE := build/fourstate
 
 fourstate: fourstate-rtl fourstate-netlist
 
+FOURSTATE_TOP_RTL ?= $(TOP_RTL)
+FOURSTATE_LANE_RTL ?= $(LANE_RTL)
+
 fourstate-rtl: $(CELL_MODELS)/models.f
 	$(call run_poppy,fourstate_tb,$(FOURSTATE)/rtl.log,FOURSTATE PASS,\
-	  checks/fourstate_tb.sv $(TOP_RTL) $(MACRO_MODELS) -f $(CELL_MODELS)/models.f)
+	  checks/fourstate_tb.sv $(FOURSTATE_TOP_RTL) $(MACRO_MODELS) -f $(CELL_MODELS)/models.f)
 
 FOURSTATE_NETLIST ?= build/bahia_mcf/synth/bahia_mcf.v
 
 fourstate-netlist: $(FOURSTATE_NETLIST) $(CELL_MODELS)/models.f
 	$(call run_poppy,fourstate_tb,$(FOURSTATE)/netlist.log,FOURSTATE PASS,\
-	  checks/fourstate_tb.sv $(FOURSTATE_NETLIST) $(LANE_RTL) $(MACRO_MODELS) -f $(CELL_MODELS)/models.f)
+	  checks/fourstate_tb.sv $(FOURSTATE_NETLIST) $(FOURSTATE_LANE_RTL) $(MACRO_MODELS) -f $(CELL_MODELS)/models.f)
 
 # Scan shift through every chain
 # The script traces the chains in the netlist and writes a bench that shifts
