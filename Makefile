@@ -51,18 +51,19 @@ SIGNOFF_JOBS ?= 10
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_MAKE := $(MAKE) --no-print-directory
 
-SIGNOFF_LAYOUTS := lane-final lane-views top-final b1-rtl b1-tree b1-lane-eco b1-views b1-top-eco
+SIGNOFF_LAYOUTS := lane-final lane-views top-final b1-rtl b1-tree b1-dry-run b1-lane-eco b1-views b1-top-eco \
+                   $(CELL_MODELS)/models.f
 SIGNOFF_PHASE_1 := layouts
 SIGNOFF_PHASE_2 := signoff-lane
 SIGNOFF_PHASE_3 := signoff-top signoff-b1-lane
-SIGNOFF_PHASE_4 := signoff-b1-top own-a own-b1
+SIGNOFF_PHASE_4 := signoff-b1-top own
 
 OWN_A := fourstate scan-shift-lane scan-shift-top targets-lane targets-top \
          shift-timing-lane shift-timing-top flat-timing spares-lane spares-top
 OWN_B1 := b1-fourstate b1-scan-shift b1-shift-timing b1-flat-timing b1-equiv-routed \
           spares-lane-b1 spares-top-b1 xor-lane xor-top
 
-.PHONY: signoff layouts own-a own-b1 signoff-lane signoff-top \
+.PHONY: signoff layouts own own-a own-b1 signoff-lane signoff-top \
         b1-fourstate b1-scan-shift b1-shift-timing b1-flat-timing
 
 signoff:
@@ -81,6 +82,11 @@ signoff:
 
 layouts:
 	$(SIGNOFF_MAKE) $(SIGNOFF_LAYOUTS)
+
+# Both revisions' own checks one after the other, so that no two makes
+# build the same prerequisite at once
+own:
+	@status=0; $(SIGNOFF_MAKE) own-a || status=1; $(SIGNOFF_MAKE) own-b1 || status=1; exit $$status
 
 own-a own-b1:
 	@failed=""; \
@@ -103,7 +109,7 @@ signoff-top: top-final
 B1_LAYOUTS := build/b1
 
 b1-fourstate: b1-rtl
-	$(SIGNOFF_MAKE) fourstate FOURSTATE=build/fourstate_b1 TOP_RTL="$(B1_TOP_RTL)" LANE_RTL="$(B1_LANE_RTL)" \
+	$(SIGNOFF_MAKE) fourstate FOURSTATE=build/fourstate_b1 FOURSTATE_TOP_RTL="$(B1_TOP_RTL)" FOURSTATE_LANE_RTL="$(B1_LANE_RTL)" \
 	  FOURSTATE_NETLIST=$(B1)/dry_run/bahia_mcf/bahia_mcf.v
 
 b1-scan-shift:
