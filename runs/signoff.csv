@@ -15,6 +15,22 @@ bahia_mcf,setup_slack_ns,0.077302
 bahia_mcf,synth_cells,9892
 bahia_mcf,timed_endpoints,19208
 bahia_mcf,wire_length_um,636673
+bahia_mcf_b1,bench_msps,140.607
+bahia_mcf_b1,bench_traffic_end_ns,31969.4
+bahia_mcf_b1,bench_traffic_start_ns,21301.4
+bahia_mcf_b1,cell_area_um2,3459.25
+bahia_mcf_b1,core_area_um2,132492
+bahia_mcf_b1,die_area_um2,134194
+bahia_mcf_b1,excepted_endpoints,360
+bahia_mcf_b1,exceptions,8
+bahia_mcf_b1,hold_slack_ns,0.006416
+bahia_mcf_b1,max_delays_ns,0.889
+bahia_mcf_b1,period_ns,0.889
+bahia_mcf_b1,power_mw,531.609
+bahia_mcf_b1,setup_slack_ns,0.029573
+bahia_mcf_b1,synth_cells,9897
+bahia_mcf_b1,timed_endpoints,19208
+bahia_mcf_b1,wire_length_um,649437
 mcf_lane,bench_msps,140.607
 mcf_lane,bench_traffic_end_ns,31969.4
 mcf_lane,bench_traffic_start_ns,21301.4
