@@ -216,11 +216,13 @@ $(B1_EQ_ROUTED)/bahia_mcf/passed: $(B1_ROUTED_NETLIST_bahia_mcf) $(B1)/rtl.appli
 # B1 sign-off
 # The lane first: the top's levels check reads the lane's report. Both
 # configurations take the patched RTL (b1-rtl), the patched bench (b1-tree,
-# eco/b1/sim.mk) and the dry run's netlists as their synthesized ones.
+# eco/b1/sim.mk) and the dry run's netlists as their synthesized ones. They
+# do not record, as A's targets do not: the B1 rows are in runs/signoff.csv,
+# and a run whose figures move is recorded by hand with --record.
 B1_SIGNOFF_THREADS ?= 4
 
 signoff-b1-lane: b1-rtl b1-tree b1-dry-run-lane b1-lane-eco b1-views
-	signoff run signoff/mcf_lane_b1.toml -j $(B1_SIGNOFF_THREADS) --record --out $(B1)/signoff/mcf_lane
+	signoff run signoff/mcf_lane_b1.toml -j $(B1_SIGNOFF_THREADS) --out $(B1)/signoff/mcf_lane
 
 signoff-b1-top: b1-rtl b1-tree b1-dry-run-top b1-top-eco
-	signoff run signoff/bahia_mcf_b1.toml -j $(B1_SIGNOFF_THREADS) --record --out $(B1)/signoff/bahia_mcf
+	signoff run signoff/bahia_mcf_b1.toml -j $(B1_SIGNOFF_THREADS) --out $(B1)/signoff/bahia_mcf
