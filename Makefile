@@ -97,10 +97,10 @@ own-a own-b1:
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi
 
 signoff-lane: lane-final lane-views
-	signoff run signoff/mcf_lane.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/mcf_lane
+	signoff run signoff/mcf_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/mcf_lane
 
 signoff-top: top-final
-	signoff run signoff/bahia_mcf.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/bahia_mcf
+	signoff run signoff/bahia_mcf.toml -j $(SIGNOFF_JOBS) --out build/signoff/bahia_mcf
 
 # The project's own checks on revision B1's layouts, in folders of their own.
 # The targets check judges the floorplan and the placement, which B1 takes

@@ -2,19 +2,19 @@ name,figure,value
 bahia_mcf,bench_msps,140.607
 bahia_mcf,bench_traffic_end_ns,31969.4
 bahia_mcf,bench_traffic_start_ns,21301.4
-bahia_mcf,cell_area_um2,3372.46
+bahia_mcf,cell_area_um2,3459.25
 bahia_mcf,core_area_um2,132492
 bahia_mcf,die_area_um2,134194
 bahia_mcf,excepted_endpoints,360
 bahia_mcf,exceptions,8
-bahia_mcf,hold_slack_ns,0.004606
+bahia_mcf,hold_slack_ns,0.006416
 bahia_mcf,max_delays_ns,0.889
 bahia_mcf,period_ns,0.889
-bahia_mcf,power_mw,215.813
-bahia_mcf,setup_slack_ns,0.077302
+bahia_mcf,power_mw,531.582
+bahia_mcf,setup_slack_ns,0.029573
 bahia_mcf,synth_cells,9892
 bahia_mcf,timed_endpoints,19208
-bahia_mcf,wire_length_um,636673
+bahia_mcf,wire_length_um,649407
 bahia_mcf_b1,bench_msps,140.607
 bahia_mcf_b1,bench_traffic_end_ns,31969.4
 bahia_mcf_b1,bench_traffic_start_ns,21301.4
