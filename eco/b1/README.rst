@@ -20,6 +20,21 @@ slacks, and ``make b1-equiv`` proves the changed netlists equivalent to the
 patched RTL. The targets are described in tools/, which names the tools that
 run them.
 
+Layout changes
+--------------
+
+On the routed databases the changes are ``lane_eco.tcl`` and ``top_eco.tcl``
+(with ``common.tcl``), run after A's final stage by ``make b1-lane-eco``,
+``b1-views`` and ``b1-top-eco``. Each finds the kept nets and the nearest
+free spares by query, rewires them, and routes the touched nets again from
+M2 up, so no cell is added, moved or resized and everything up to M1 stays
+as A drew it. The script stops if a change needs 30 gates or more, or any
+cell that is no spare. The lane change takes two spares and the top change
+four; ``doc/spare_cells.rst`` lists them with their slacks, and the run
+record b1_eco_1 has the details. B1 is signed off by ``signoff/mcf_lane_b1.toml``
+and ``signoff/bahia_mcf_b1.toml``, whose ``[frozen]`` table starts from A's
+final layout.
+
 Testbench
 ---------
 
