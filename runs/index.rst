@@ -139,3 +139,23 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0
      - -
      - top_ir_1, top_clock_1
+   * - B1 metal-only changes on A's routed databases, sign-off
+     - c0fe4e4
+     - sign-off PASS at both levels (B1)
+     - +29.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,459
+     - b1_eco_1
+   * - clean make signoff, A lane and top
+     - 462d484
+     - sign-off PASS at both levels
+     - +29.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,459
+     - signoff_clean_1
