@@ -136,7 +136,7 @@ run.
 Clocks
 ------
 
-.. list-table:: Clock insertion delay in the views (ps, handoff_1, revision A)
+.. list-table:: Clock insertion delay in the views at their smallest input slew (ps, revision A, views of make handoff at commit 98388ff)
    :header-rows: 1
 
    * - Clock
@@ -146,49 +146,34 @@ Clocks
      - Minimum period in the view
    * - ``clk``
      - SS
-     - 673.4
-     - 759.6
-     - 851.1
+     - 623.3
+     - 733.7
+     - 826.2
    * - ``clk``
      - TT
-     - 478.6
-     - 545.0
-     - 601.1
+     - 444.6
+     - 521.7
+     - 582.9
    * - ``clk``
      - FF
-     - 361.6
-     - 420.5
-     - 464.6
+     - 341.0
+     - 399.8
+     - 460.2
    * - ``pclk``
      - SS
-     - 201.1
-     - 210.7
-     - 423.2
+     - 140.8
+     - 153.6
+     - 410.9
    * - ``pclk``
      - TT
-     - 140.6
-     - 148.7
-     - 294.0
+     - 99.3
+     - 109.2
+     - 279.2
    * - ``pclk``
      - FF
-     - 105.2
-     - 113.6
-     - 221.2
-   * - lane ``clk``
-     - SS
-     - 237.9
-     - 291.1
-     - 863.7
-   * - lane ``clk``
-     - TT
-     - 167.8
-     - 205.0
-     - 611.5
-   * - lane ``clk``
-     - FF
-     - 126.5
-     - 156.3
-     - 484.0
+     - 75.4
+     - 83.4
+     - 207.6
 
 Early and late are the models' shortest and longest clock tree paths at zero
 input slew, with the 5% derates included. The top's ``clk`` tree reaches the
