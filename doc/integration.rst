@@ -182,8 +182,8 @@ lane's. ``clk`` has a period of 889 ps in functional mode, and ``pclk`` 10 ns,
 asynchronous to it. Both run at 10 ns in shift mode.
 
 Port budgets count from the mean clock arrival at the block's registers. The
-layout flow's final report of the same layout gives it as 720.6 ps at SS and
-389.5 ps at FF for ``clk``, and 217.4 and 114.9 ps for ``pclk``, without
+layout flow's final report of the same layout gives it as 698.3 ps at SS and
+378.1 ps at FF for ``clk``, and 171.1 and 89.4 ps for ``pclk``, without
 derates. The chip's registers at the block's ports should be balanced to
 that point.
 
