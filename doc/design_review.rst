@@ -5,9 +5,8 @@ The plan was reviewed twice before design work, from the requirements and the
 plan alone, by working concrete cases through it. Each fault below was shown
 with a failing case. The fix is in the plan (bahia-mcf plan) or the interface
 specification (Interface), and the last column names the test or run that
-covers it and its state. The bench runs' states are those of the whole
-sign-off runs of both levels on the frozen RTL (run records lane_signoff_2
-and top_signoff_1).
+covers it and its state. The bench runs' states are those of the clean
+sign-off run of both levels and revisions (run record signoff_clean_1).
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +168,8 @@ rows, which is in run record top_ir_1.
        (1 um spacing, M8.S.8 and M9.S.8), six-cut stacks into the lanes and
        two-cut stacks in the spine. Bumps feed every strap that lies fully
        under a pad along the whole overlap.
-     - sign-off ``ir`` and ``drc`` at the top (run record top_ir_1, and the
-       whole sign-off in the run table)
+     - sign-off ``ir`` and ``drc`` at the top: 2.22% VDD and 2.12% VSS, no
+       DRC marker (pass; run records top_ir_1 and signoff_clean_1)
    * - C2
      - The tree meets each lane's latest register (max_clock_tree_path), so
        the top's registers arrive about 20 ps after the lanes' mean and port
@@ -179,4 +178,5 @@ rows, which is in run record top_ir_1.
      - A delay cell ahead of each lane's clock pin, sized so the lane's
        registers meet the top's mean; scan_en budgeted against pclk in the
        layout flow as in shift mode.
-     - own flat-timing and shift-timing checks (run record top_clock_1)
+     - own flat-timing and shift-timing checks at SS and FF (pass; run
+       records top_clock_1 and signoff_clean_1)
