@@ -14,8 +14,8 @@ include tools/pnr_top.mk
 include tools/check.mk
 include tools/eco.mk
 include checks/checks.mk
--include eco/b1/sim.mk
--include tools/handoff.mk
+include eco/b1/sim.mk
+include tools/handoff.mk
 
 .PHONY: all help ci bench-signoff early-signoff
 
