@@ -157,10 +157,10 @@ Release runs
    SIGNOFF PASS mcf_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS mcf_lane_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS bahia_mcf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bahia_mcf_b1: 31 passed; not applicable: antenna, rebuilt, faults
 
-The release run of ``bahia_mcf_b1`` was started last and had not finished
-when this record was written, so it is not counted here. In the release runs
-the record check compared each figure with runs/signoff.csv and passed.
+In the release runs the record check compared each figure with
+runs/signoff.csv and passed.
 
 Revision B1
 -----------
@@ -180,7 +180,7 @@ on VDD; lane +34.0 and +9.8 ps, 63.39 mW, 0.20%. Mutants stay at 100% and
 Not checked
 -----------
 
-The B1 top's release run (above). The DRC deck runs on a sample of each
+The DRC deck runs on a sample of each
 die's windows (275 of 1,375 at the top, 36 of 130 in the lane), as the
 sign-off command draws them. The GDS streaming writes the time into each
 file, so a layout that make streams again needs its own run again before a
