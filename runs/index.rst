@@ -159,3 +159,13 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0
      - 3,459
      - signoff_clean_1
+   * - clean make signoff, B1 lane and top (second pass), release runs of all four
+     - 7c552b4
+     - sign-off PASS and release PASS at both levels of A and B1
+     - +29.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,459
+     - signoff_clean_1
