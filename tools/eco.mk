@@ -158,6 +158,7 @@ $(B1_LANE_LAYOUT)/final.gds: $(B1_LANE_LAYOUT)/final.def $(B1_LANE_LAYOUT)/klayo
 	  -rd in_files="$(LANE_CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@) \
 	  -rd tech_file=$(abspath $(B1_LANE_LAYOUT))/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(B1_LANE_LAYOUT)/final_gds.log 2>&1 || { tail -n 30 $(B1_LANE_LAYOUT)/final_gds.log; exit 1; }
+	$(GDS_DATES) $@ >> $(B1_LANE_LAYOUT)/final_gds.log 2>&1 || { rm -f $@; tail -n 5 $(B1_LANE_LAYOUT)/final_gds.log; exit 1; }
 
 B1_TOP_LEFS := $(filter-out %/mcf_lane.lef,$(TOP_LEFS)) $(abspath $(B1_LANE_VIEWS))/mcf_lane.lef
 
@@ -172,6 +173,7 @@ $(B1_TOP_LAYOUT)/final.gds: $(B1_TOP_LAYOUT)/final.def $(B1_TOP_LAYOUT)/klayout.
 	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(B1_TOP_LAYOUT))/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(B1_TOP_LAYOUT)/final_gds.log 2>&1 \
 	  || { tail -n 30 $(B1_TOP_LAYOUT)/final_gds.log; exit 1; }
+	$(GDS_DATES) $@ >> $(B1_TOP_LAYOUT)/final_gds.log 2>&1 || { rm -f $@; tail -n 5 $(B1_TOP_LAYOUT)/final_gds.log; exit 1; }
 
 # Equivalence of the B1 routed netlists with the patched RTL
 # As for the dry run, with the scan outputs taken off the reference and off

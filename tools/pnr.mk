@@ -63,6 +63,10 @@ $(LANE_LAYOUT)/final.odb $(LANE_LAYOUT)/final.def $(LANE_LAYOUT)/final.v $(LANE_
 # KLayout streams the DEF with the kit's cells merged. Its technology file
 # names the LEFs relative to the DEF's folder, so it is written there.
 LANE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+# Streams carry the time of writing in their date records; zeroing them
+# makes a GDS the same bytes each time the same layout is streamed.
+GDS_DATES := python3 $(abspath flow/common/gds_dates.py)
+
 LANE_CELL_GDS := $(foreach vt,R L SL,$(LANE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LANE_LEFS := $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -78,6 +82,7 @@ $(LANE_LAYOUT)/final.gds: $(LANE_LAYOUT)/final.def $(LANE_LAYOUT)/klayout.lyt
 	  -rd in_files="$(LANE_CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@) \
 	  -rd tech_file=$(abspath $(LANE_LAYOUT))/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(LANE_LAYOUT)/final_gds.log 2>&1 || { tail -n 30 $(LANE_LAYOUT)/final_gds.log; exit 1; }
+	$(GDS_DATES) $@ >> $(LANE_LAYOUT)/final_gds.log 2>&1 || { rm -f $@; tail -n 5 $(LANE_LAYOUT)/final_gds.log; exit 1; }
 
 # Views for the top
 # Each timing view is written in a session with its corner alone, from the

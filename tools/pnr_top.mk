@@ -111,6 +111,7 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/klayout.lyt $(TOP
 	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(TOP_LAYOUT))/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LAYOUT)/final_gds.log 2>&1 \
 	  || { tail -n 30 $(TOP_LAYOUT)/final_gds.log; exit 1; }
+	$(GDS_DATES) $@ >> $(TOP_LAYOUT)/final_gds.log 2>&1 || { rm -f $@; tail -n 5 $(TOP_LAYOUT)/final_gds.log; exit 1; }
 
 # Power sources for the sign-off's drop analysis, on the bump pattern
 signoff/bahia_mcf_power.toml: $(TOP_LAYOUT)/final.def $(TOP_FLOW)/bumps.tcl
