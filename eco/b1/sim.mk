@@ -108,3 +108,56 @@ b1-sim-against-a: $(B1_AGAINST_A)/obj/Vbahia_mcf_tb
 	) \
 	if [ -n "$$failed" ]; then echo "b1-sim-against-a: failed:$$failed"; exit 1; fi; \
 	echo "b1-sim-against-a: the B1 checks fail on revision A and the bench passes there with +rev=a"
+
+# Plants in the B1 bench's minimum-count checks
+# Each directed run fails when it has checked too few outputs, so that a run
+# that stops checking cannot pass. Each plant below weakens the stimulus of
+# one run in a copy of the patched tree; the target passes only when that run
+# then fails through the count check named by its pattern. Edits are sed
+# expressions on tb/bahia_mcf_b1_tests.svh.
+B1_PLANTS := build/b1/plants
+B1_PLANT_NAMES := short_window probes_off no_gaps
+B1_PLANT_RUN_short_window := low_clamp
+B1_PLANT_EDIT_short_window := s/wait_slots\(290\);/wait_slots(200);/
+B1_PLANT_CATCH_short_window := only [0-9]+ saturated outputs at full negative scale
+B1_PLANT_RUN_probes_off := gap_delays
+B1_PLANT_EDIT_probes_off := s/(probes_on = 1.b)1;/\10;/
+B1_PLANT_CATCH_probes_off := only 0 delay probes checked
+B1_PLANT_RUN_no_gaps := gap_delays
+B1_PLANT_EDIT_no_gaps := s/^( +)gaps_at_each_position\(\);/\1wait_slots(1);/
+B1_PLANT_CATCH_no_gaps := only 0 delay probes read across a gap
+
+.PHONY: b1-bench-plants $(addprefix b1-plant-,$(B1_PLANT_NAMES))
+
+b1-bench-plants:
+	@failed=""; \
+	for plant in $(B1_PLANT_NAMES); do \
+	  $(MAKE) --no-print-directory b1-plant-$$plant || failed="$$failed $$plant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "b1-bench-plants: not caught:$$failed"; exit 1; fi; \
+	echo "b1-bench-plants: every plant failed its run through the count check"
+
+define b1_plant_rule
+$(B1_PLANTS)/$(1)/planted: $(B1_TREE)/patched eco/b1/sim.mk
+	rm -rf $(B1_PLANTS)/$(1) && mkdir -p $(B1_PLANTS)/$(1)
+	cp -r $(B1_TREE)/rtl $(B1_TREE)/tb $(B1_TREE)/model $(B1_PLANTS)/$(1)/
+	sed -i -E '$(B1_PLANT_EDIT_$(1))' $(B1_PLANTS)/$(1)/tb/bahia_mcf_b1_tests.svh
+	@if cmp -s $(B1_TREE)/tb/bahia_mcf_b1_tests.svh $(B1_PLANTS)/$(1)/tb/bahia_mcf_b1_tests.svh; then \
+	  echo "$(1): the plant changed nothing"; exit 1; fi
+	touch $$@
+
+# The copy is made by the rule above, since make expands a recipe's file
+# lists before its first line runs.
+b1-plant-$(1): $(B1_PLANTS)/$(1)/planted
+	$$(call b1_build,$(B1_PLANTS)/$(1),$(B1_PLANTS)/$(1)/rtl,$(B1_PLANTS)/$(1)/bench)
+	@$$(call b1_run,$(B1_PLANTS)/$(1)/bench,$(B1_PLANT_RUN_$(1)),,$(B1_PLANT_RUN_$(1))); \
+	log=$(B1_PLANTS)/$(1)/bench/logs/$(B1_PLANT_RUN_$(1)).log; \
+	if [ $$$$passed = 1 ]; then echo "$(1): $(B1_PLANT_RUN_$(1)) passed on the plant, see $$$$log"; exit 1; fi; \
+	if grep -q -E "BENCH FAIL .*$(B1_PLANT_CATCH_$(1))" $$$$log; then \
+	  echo "$(1): $(B1_PLANT_RUN_$(1)) fails on the plant in $$$$seconds s:"; \
+	  grep -m 1 -E "BENCH FAIL .*$(B1_PLANT_CATCH_$(1))" $$$$log | sed 's/^/  /'; \
+	else \
+	  echo "$(1): $(B1_PLANT_RUN_$(1)) fails on the plant, but no failure matches '$(B1_PLANT_CATCH_$(1))', see $$$$log"; exit 1; \
+	fi
+endef
+$(foreach plant,$(B1_PLANT_NAMES),$(eval $(call b1_plant_rule,$(plant))))
