@@ -127,6 +127,15 @@ $(B1_TOP_LAYOUT)/final.odb $(B1_TOP_LAYOUT)/final.def $(B1_TOP_LAYOUT)/final.v $
     $(B1_LANE_VIEWS)/mcf_lane.lef $(B1_LANE_VIEWS)/mcf_lane_slow.lib $(B1_LANE_VIEWS)/mcf_lane_fast.lib
 	$(call run_b1_eco,$(B1_TOP_LAYOUT)/eco.log,$(B1_TOP_ENV),eco/b1/top_eco.tcl)
 
+# The change scripts' guard on planted records: it must accept 29 spare
+# gates in a change and refuse 30, or a gate that is no spare.
+.PHONY: b1-guard-test
+b1-guard-test:
+	@mkdir -p $(B1)/guard_test
+	B1_OUT=$(abspath $(B1)/guard_test) laypnr -threads 1 -no_splash -exit eco/b1/guard_test.tcl \
+	  > $(B1)/guard_test/guard_test.log 2>&1 || { grep -h 'guard test' $(B1)/guard_test/guard_test.log; tail -n 5 $(B1)/guard_test/guard_test.log; exit 1; }
+	@grep -h '^guard test: ' $(B1)/guard_test/guard_test.log
+
 # B1 lane views, each corner in a session of its own as for revision A
 define run_b1_view
 	@mkdir -p $(B1_LANE_VIEWS)
