@@ -66,6 +66,47 @@ flat-timing: checks/flat_timing.tcl
 	  TIMING_LANE_NETLIST=$(TIMING_LANE_NETLIST) TIMING_LANE_SPEF=$(TIMING_LANE_SPEF) \
 	  TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_TOP_SPEF=$(TIMING_TOP_SPEF))
 
+# Timing through the lanes' timing views against flat timing, pin by pin at
+# every lane's edge. Flat timing runs again (and must pass), the top is timed
+# with each lane's view of the corner, and view_vs_flat.py fails where a view
+# is more optimistic than flat by over the hold uncertainty of 8 ps.
+TIMING_LANE_VIEWS ?= build/mcf_lane/views
+VIEW_FLAT_LIMIT_PS := 8
+
+.PHONY: view-vs-flat
+view-vs-flat: checks/view_vs_flat.tcl checks/flat_timing.tcl checks/view_vs_flat.py
+	@for file in $(TIMING_TOP_INPUTS) $(TIMING_TOP_FUNC_SDC) $(TIMING_LANE_VIEWS)/mcf_lane_slow.lib $(TIMING_LANE_VIEWS)/mcf_lane_fast.lib; do \
+	  test -f $$file || { echo "view-vs-flat: no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(TIMING_OUT)/view_vs_flat
+	@pids=""; \
+	for corner in $(TIMING_CORNERS); do \
+	  for mode in flat views; do \
+	    TIMING_VIEW_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$(TIMING_OUT)/view_vs_flat/$${mode}_$$corner \
+	      TIMING_SDC=$(TIMING_TOP_FUNC_SDC) TIMING_LANE_VIEWS=$(TIMING_LANE_VIEWS) \
+	      TIMING_LANE_NETLIST=$(TIMING_LANE_NETLIST) TIMING_LANE_SPEF=$(TIMING_LANE_SPEF) \
+	      TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_TOP_SPEF=$(TIMING_TOP_SPEF) \
+	      sta -no_init -no_splash -threads $(TIMING_THREADS) -exit checks/view_vs_flat.tcl \
+	      > $(TIMING_OUT)/view_vs_flat/$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(TIMING_CORNERS); do \
+	  for mode in flat views; do \
+	    log=$(TIMING_OUT)/view_vs_flat/$${mode}_$$corner.log; \
+	    grep -q '^lane pins ' $$log || { tail -n 20 $$log; echo "view-vs-flat: $$mode at $$corner stopped, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	test $$status = 0 || exit 1; \
+	for corner in $(TIMING_CORNERS); do \
+	  echo; echo "$$corner:"; \
+	  python3 checks/view_vs_flat.py $(TIMING_OUT)/view_vs_flat/views_$$corner/lane_pins.tsv \
+	    $(TIMING_OUT)/view_vs_flat/flat_$$corner/lane_pins.tsv $(VIEW_FLAT_LIMIT_PS) || status=1; \
+	done; \
+	exit $$status
+
 # Hand-off checks: XOR of revisions A and B1 through M1, and spare reports
 # The layouts are taken as they stand. The scripts fail on a missing file.
 HANDOFF_CHECKS := build/handoff/checks
