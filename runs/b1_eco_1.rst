@@ -70,7 +70,7 @@ the top.
 A trial with ``layers = ["M1"]`` in [frozen] failed on four V1 vias
 (``VIA12 new at 48.573 92.925`` and three more), since a V1 via is counted
 on both its layers. The vias' M1 enclosures lie within the cells' M1 pins:
-a KLayout XOR of layers 19/0 (M1) and 18/0 (V0), run once by hand on the
+a KLayout XOR of layers 19/0 (M1) and 18/0 (V0), run once outside make on the
 merged shapes of A's and B1's GDS, found no difference at either level,
 and the hand-off's own XOR through M1 passed on both levels
 (``runs/handoff_1.rst``). The sign-off configurations therefore leave

@@ -330,7 +330,7 @@ at the lane.
 
 At the top, mutants 12, 24, 103 and 105 were caught by gaps, 98 by apb_reset
 and 108 by order_step_swap, and 91 and 96 survive. The failing lines in the
-first table come from the mutated bench of commit 9d68669, run by hand, and
+first table come from the mutated bench of commit 9d68669, run outside make, and
 the sign-off run repeated the verdicts on the final bench. At the lane,
 mutant 11 was caught by taps, and 27 and 97 survive.
 
