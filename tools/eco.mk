@@ -229,7 +229,7 @@ $(B1_EQ_ROUTED)/bahia_mcf/passed: $(B1_ROUTED_NETLIST_bahia_mcf) $(B1)/rtl.appli
 # configurations take the patched RTL (b1-rtl), the patched bench (b1-tree,
 # eco/b1/sim.mk) and the dry run's netlists as their synthesized ones. They
 # do not record, as A's targets do not: the B1 rows are in runs/signoff.csv,
-# and a run whose figures move is recorded by hand with --record.
+# and a run whose figures move is recorded by a separate run with --record.
 B1_SIGNOFF_THREADS ?= 4
 
 signoff-b1-lane: b1-rtl b1-tree b1-dry-run-lane b1-lane-eco b1-views
