@@ -169,3 +169,33 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0
      - 3,459
      - signoff_clean_1
+   * - clean make signoff in one pass, A and B1 at both levels, own checks
+     - 922f186
+     - sign-off PASS at both levels of A and B1
+     - +29.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,459
+     - signoff_clean_2
+   * - top through the lanes' timing views against flat timing, A
+     - 9074593
+     - report; views at most +0.92 ps optimistic at FF, +6.11 ps at SS
+     - -
+     - -
+     - +7.99 (flat, FF)
+     - -
+     - -
+     - -
+     - view_vs_flat_1
+   * - B1 gate guard and bench count checks, planted inputs
+     - b42c038
+     - each check fails on its plant
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - check_plants_1
