@@ -189,12 +189,13 @@ that point.
 
 The lanes' timing views were set against flat timing at every lane pin, both
 with the layout flow's parasitics (run record view_vs_flat_1, ``make
-view-vs-flat``). At FF no view was more than 0.92 ps optimistic for hold or
+view-vs-flat``), on revision A. At FF no view was more than 0.92 ps optimistic for hold or
 setup; at SS at most 6.11 ps for setup and 3.51 ps for hold, and the views
 are pessimistic by up to 15.8 ps of hold on the config ring. Timing the top
-through the lane views therefore stands within the 8 ps hold uncertainty of
-flat timing. The top's own views (``bahia_mcf_*.lib``) were not compared with
-flat timing.
+through the lane views is therefore never more optimistic than flat timing
+by more than the 8 ps hold uncertainty. B1's lane views gave the same
+summary figures within 0.11 ps. The top's own views (``bahia_mcf_*.lib``)
+were not compared with flat timing.
 
 Port budgets
 ------------

@@ -129,6 +129,17 @@ with one hold slack raised by 20 ps (``FAIL out of u_lane0/cfg_out_done
 (hold): views 184.63, flat 164.85``), one with a line that does not parse,
 and one missing a pin (``is in one table only``), each with exit status 1.
 
+Revision B1
+-----------
+
+The same target on B1's layouts and lane views (``make view-vs-flat
+TIMING_THREADS=1 TIMING_OUT=build/checks_b1 TIMING_LANE_VIEWS=build/b1/mcf_lane/views``
+with B1's netlists and parasitics for both levels) passed at both corners.
+The summary figures differ from A's by at most 0.11 ps: at SS the views are at most
++6.00 ps optimistic for setup (``u_lane7/scan_out[3]``) and +3.61 ps for hold
+(``u_lane0/scan_in[0]``), and pessimistic by up to 15.80 ps of hold; at FF
+at most +0.65 ps for setup and +0.92 ps for hold (``u_lane5/smp_data[31]``).
+
 What this does not cover
 ------------------------
 
