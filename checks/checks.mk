@@ -107,6 +107,45 @@ view-vs-flat: checks/view_vs_flat.tcl checks/flat_timing.tcl checks/view_vs_flat
 	done; \
 	exit $$status
 
+# The top's own timing views (make handoff) against flat timing, port by
+# port, with every port's delay at zero: flat, and the view in a wrapper with
+# the same ports. view_vs_flat.py judges the tables as for the lanes.
+TIMING_TOP_VIEWS ?= build/handoff/A/bahia_mcf
+
+.PHONY: top-view-vs-flat
+top-view-vs-flat: checks/top_view_vs_flat.tcl checks/view_vs_flat.py
+	@for file in $(TIMING_TOP_INPUTS) $(TIMING_TOP_VIEWS)/bahia_mcf_slow.lib $(TIMING_TOP_VIEWS)/bahia_mcf_fast.lib; do \
+	  test -f $$file || { echo "top-view-vs-flat: no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(TIMING_OUT)/top_view_vs_flat
+	@pids=""; \
+	for corner in $(TIMING_CORNERS); do \
+	  for mode in flat view; do \
+	    TIMING_VIEW_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$(TIMING_OUT)/top_view_vs_flat/$${mode}_$$corner \
+	      TIMING_TOP_VIEWS=$(TIMING_TOP_VIEWS) \
+	      TIMING_LANE_NETLIST=$(TIMING_LANE_NETLIST) TIMING_LANE_SPEF=$(TIMING_LANE_SPEF) \
+	      TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_TOP_SPEF=$(TIMING_TOP_SPEF) \
+	      sta -no_init -no_splash -threads $(TIMING_THREADS) -exit checks/top_view_vs_flat.tcl \
+	      > $(TIMING_OUT)/top_view_vs_flat/$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(TIMING_CORNERS); do \
+	  for mode in flat view; do \
+	    log=$(TIMING_OUT)/top_view_vs_flat/$${mode}_$$corner.log; \
+	    grep -q '^ports (' $$log || { tail -n 20 $$log; echo "top-view-vs-flat: $$mode at $$corner stopped, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	test $$status = 0 || exit 1; \
+	for corner in $(TIMING_CORNERS); do \
+	  echo; echo "$$corner:"; \
+	  python3 checks/view_vs_flat.py $(TIMING_OUT)/top_view_vs_flat/view_$$corner/ports.tsv \
+	    $(TIMING_OUT)/top_view_vs_flat/flat_$$corner/ports.tsv $(VIEW_FLAT_LIMIT_PS) || status=1; \
+	done; \
+	exit $$status
+
 # Hand-off checks: XOR of revisions A and B1 through M1, and spare reports
 # The layouts are taken as they stand. The scripts fail on a missing file.
 HANDOFF_CHECKS := build/handoff/checks

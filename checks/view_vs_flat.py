@@ -9,11 +9,16 @@ the pin; flat follows the path to the register inside. Out of a lane both
 follow the path to its end: a register or port of the top, or the input pin
 of another lane (views) and the register behind it (flat).
 
+top_view_vs_flat.tcl writes the same table for the top's own timing view,
+with the top's ports in place of lane pins ("into" then means an input port,
+"out of" an output port).
+
 The script prints, per direction and check, how many pins were compared and
 the differences (views minus flat: positive where the view is optimistic),
 and the pin of the largest difference each way. It fails on a missing or
 unparsed file, on a table without any compared pin, on a pin that only one
-table has or times, and on a difference beyond LIMIT ps either way.
+table has or times, and on a view more optimistic than flat by over LIMIT
+ps. A pessimistic view hides no miss, so it is reported, not judged.
 
 Usage: view_vs_flat.py VIEWS_TSV FLAT_TSV LIMIT_PS
 """
