@@ -199,3 +199,13 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - -
      - -
      - check_plants_1
+   * - the top's own timing views against flat timing, A
+     - c882299
+     - FAIL on eight scan ports (hold +24.6 ps optimistic at FF, +51.1 at SS); other ports within 0.3 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_view_vs_flat_1
