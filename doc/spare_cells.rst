@@ -100,7 +100,7 @@ Slack of the changed paths
 --------------------------
 
 These are our own figures, not sign-off's. Each change script times the
-paths in the same laypnr session before and after the change, on the routed
+paths in the same layout-tool session before and after the change, on the routed
 database with its extracted wires: A's ``final.spef`` before, and the SPEF
 extracted from B1's routes after. Both corners are loaded (SS for setup,
 FF for hold), clocks are propagated and ``scan_en`` is held at 0. Each
