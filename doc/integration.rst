@@ -206,7 +206,8 @@ optimistic: add 25 ps at FF and 52 ps at SS to the hold requirement of
 ``scan_in[0..3]``, and 38 ps at FF and 79 ps at SS to the clock to output of
 ``scan_out[0..3]``, or time those ports flat. ``rst_n`` and ``presetn`` are
 bounded by a maximum delay in the constraints, which the views do not
-carry; apply it at the chip.
+carry; apply it at the chip. B1's top views, compared at FF only, show the
+same eight ports with the same figures within 0.01 ps.
 
 Port budgets
 ------------

@@ -135,5 +135,10 @@ What it means and what stays open
   fix, at FF: it was optimistic on every port (mean +22.3 ps on inputs' hold
   and setup), so it was dropped and the views stay as ``make handoff`` writes
   them.
-- Revision B1's top views were not compared.
+- Revision B1's top views were compared at FF only (``make top-view-vs-flat
+  TIMING_CORNERS=ff`` with B1's layouts and hand-off views, output in
+  build/checks_b1): the same eight ports fail, with figures within 0.01 ps
+  of A's (hold +24.63 ps at ``scan_in[1]``, setup +37.65 ps at
+  ``scan_out[3]``), and every other port stands within +0.14 ps
+  (optimistic) and -0.89 ps of flat timing. SS was not run for B1.
 - The check fails and stays in as a listed miss (README).
