@@ -49,18 +49,18 @@ endef
 
 shift-timing: shift-timing-lane shift-timing-top
 
-shift-timing-lane: checks/shift_timing.tcl
+shift-timing-lane: checks/shift_timing.tcl checks/parasitics_once.tcl
 	$(call run_timing,checks/shift_timing.tcl,shift_timing/mcf_lane,$(TIMING_LANE_INPUTS) $(TIMING_LANE_SHIFT_SDC),\
 	  TIMING_LEVEL=mcf_lane TIMING_SDC=$(TIMING_LANE_SHIFT_SDC) \
 	  TIMING_LANE_NETLIST=$(TIMING_LANE_NETLIST) TIMING_LANE_SPEF=$(TIMING_LANE_SPEF))
 
-shift-timing-top: checks/shift_timing.tcl
+shift-timing-top: checks/shift_timing.tcl checks/parasitics_once.tcl
 	$(call run_timing,checks/shift_timing.tcl,shift_timing/bahia_mcf,$(TIMING_TOP_INPUTS) $(TIMING_TOP_SHIFT_SDC),\
 	  TIMING_LEVEL=bahia_mcf TIMING_SDC=$(TIMING_TOP_SHIFT_SDC) \
 	  TIMING_LANE_NETLIST=$(TIMING_LANE_NETLIST) TIMING_LANE_SPEF=$(TIMING_LANE_SPEF) \
 	  TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_TOP_SPEF=$(TIMING_TOP_SPEF))
 
-flat-timing: checks/flat_timing.tcl
+flat-timing: checks/flat_timing.tcl checks/parasitics_once.tcl
 	$(call run_timing,checks/flat_timing.tcl,flat_timing,$(TIMING_TOP_INPUTS) $(TIMING_TOP_FUNC_SDC),\
 	  TIMING_SDC=$(TIMING_TOP_FUNC_SDC) \
 	  TIMING_LANE_NETLIST=$(TIMING_LANE_NETLIST) TIMING_LANE_SPEF=$(TIMING_LANE_SPEF) \
@@ -74,7 +74,7 @@ TIMING_LANE_VIEWS ?= build/mcf_lane/views
 VIEW_FLAT_LIMIT_PS := 8
 
 .PHONY: view-vs-flat
-view-vs-flat: checks/view_vs_flat.tcl checks/flat_timing.tcl checks/view_vs_flat.py
+view-vs-flat: checks/view_vs_flat.tcl checks/flat_timing.tcl checks/view_vs_flat.py checks/parasitics_once.tcl
 	@for file in $(TIMING_TOP_INPUTS) $(TIMING_TOP_FUNC_SDC) $(TIMING_LANE_VIEWS)/mcf_lane_slow.lib $(TIMING_LANE_VIEWS)/mcf_lane_fast.lib; do \
 	  test -f $$file || { echo "view-vs-flat: no $$file"; exit 1; }; \
 	done
@@ -113,7 +113,7 @@ view-vs-flat: checks/view_vs_flat.tcl checks/flat_timing.tcl checks/view_vs_flat
 TIMING_TOP_VIEWS ?= build/handoff/A/bahia_mcf
 
 .PHONY: top-view-vs-flat
-top-view-vs-flat: checks/top_view_vs_flat.tcl checks/view_vs_flat.py
+top-view-vs-flat: checks/top_view_vs_flat.tcl checks/view_vs_flat.py checks/parasitics_once.tcl
 	@for file in $(TIMING_TOP_INPUTS) $(TIMING_TOP_VIEWS)/bahia_mcf_slow.lib $(TIMING_TOP_VIEWS)/bahia_mcf_fast.lib; do \
 	  test -f $$file || { echo "top-view-vs-flat: no $$file"; exit 1; }; \
 	done

@@ -2,6 +2,7 @@
 
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $project_root flow common platform.tcl]
+source [file join $project_root checks parasitics_once.tcl]
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -136,8 +137,10 @@ foreach memory $memories {
 }
 
 # Arrivals asked for by the constraints keep each net's reduced model, which a
-# later load does not reach, so the parasitics are read again.
+# later load does not reach, so the parasitics are read again. Each net's
+# wire capacitance must then still equal its SPEF's total.
 read_parasitics
+check_parasitics_once $::top_spef $::lane_spef $::lanes
 
 # Registers without a clock
 # A register is clocked only where a clock reaches its clock pin on the edge

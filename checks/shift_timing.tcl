@@ -2,6 +2,7 @@
 
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $project_root flow common platform.tcl]
+source [file join $project_root checks parasitics_once.tcl]
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -232,8 +233,14 @@ if {$scan_enable_value ne "X"} {
 }
 
 # Arrivals asked for by the constraints keep each net's reduced model, which a
-# later load does not reach, so the parasitics are read again.
+# later load does not reach, so the parasitics are read again. Each net's
+# wire capacitance must then still equal its SPEF's total.
 read_parasitics
+if {$level eq "bahia_mcf"} {
+  check_parasitics_once $::top_spef $::lane_spef $::lanes
+} else {
+  check_parasitics_once "" $::lane_spef {}
+}
 
 set unclocked_scan [unclocked $scan_clock_pins]
 set unclocked_other [unclocked $other_clock_pins]

@@ -17,6 +17,7 @@
 
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $project_root flow common platform.tcl]
+source [file join $project_root checks parasitics_once.tcl]
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -104,7 +105,6 @@ if {$mode eq "flat"} {
 } else {
   error "TIMING_VIEW_MODE is $mode, expected flat or view"
 }
-read_parasitics
 
 # Constraints
 create_clock -name clk -period 889 [get_ports clk]
@@ -139,7 +139,15 @@ set_input_delay 0 -clock clk $clk_inputs
 set_input_delay 0 -clock pclk $pclk_inputs
 set_output_delay 0 -clock clk [get_ports {dns_* cap_out* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_output_delay 0 -clock pclk $pclk_outputs
+# The parasitics are read once, after the constraints, which ask for no
+# arrival. Read twice with -path and no timing update between, the lanes'
+# nets carried twice their wire capacitance, and the flat side of this
+# comparison was up to 79 ps slow inside the lanes (run record
+# top_view_vs_flat_2).
 read_parasitics
+if {$mode eq "flat"} {
+  check_parasitics_once [setting TIMING_TOP_SPEF] [setting TIMING_LANE_SPEF] $lanes
+}
 
 # Port by port
 set started [clock seconds]
