@@ -198,16 +198,12 @@ summary figures within 0.11 ps.
 
 The top's own views (``bahia_mcf_slow.lib``, ``bahia_mcf_fast.lib``) were set
 against flat timing port by port, with zero port delays (run record
-top_view_vs_flat_1, ``make top-view-vs-flat``, revision A). On every port
-but eight they stand within +0.30 ps (optimistic) and -1.61 ps of flat
-timing. On ``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[0]`` to
-``scan_out[3]``, which run straight into lane 0 and out of lane 7, they are
-optimistic: add 25 ps at FF and 52 ps at SS to the hold requirement of
-``scan_in[0..3]``, and 38 ps at FF and 79 ps at SS to the clock to output of
-``scan_out[0..3]``, or time those ports flat. ``rst_n`` and ``presetn`` are
-bounded by a maximum delay in the constraints, which the views do not
-carry; apply it at the chip. B1's top views, compared at FF only, show the
-same eight ports with the same figures within 0.01 ps.
+top_view_vs_flat_2, ``make top-view-vs-flat``, revisions A and B1 at SS and
+FF). On every compared port they stand within +0.30 ps (optimistic) and
+-1.87 ps of flat timing, the scan ports into lane 0 and out of lane 7
+included, so the views can be used as they are. ``rst_n`` and ``presetn``
+are bounded by a maximum delay in the constraints, which the views do not
+carry; apply it at the chip.
 
 Port budgets
 ------------

@@ -201,7 +201,7 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - check_plants_1
    * - the top's own timing views against flat timing, A
      - c882299
-     - FAIL on eight scan ports (hold +24.6 ps optimistic at FF, +51.1 at SS); other ports within 0.3 ps
+     - FAIL on eight scan ports (hold +24.6 ps optimistic at FF, +51.1 at SS); other ports within 0.3 ps; flat side faulty (top_view_vs_flat_2)
      - -
      - -
      - -
@@ -209,3 +209,13 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - -
      - -
      - top_view_vs_flat_1
+   * - the top's own timing views against flat timing, A and B1, flat side read once
+     - 290bf09
+     - PASS at SS and FF on both revisions; views within +0.30 / -1.87 ps of flat
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_view_vs_flat_2

@@ -1,6 +1,12 @@
 The top's own timing views against flat timing
 ==============================================
 
+Superseded by run record top_view_vs_flat_2: the flat session of this run
+read the lanes' parasitics twice with ``-path`` before any timing update,
+which doubled the lanes' wire capacitance. With the flat side corrected, the
+views pass on every port, the eight scan ports included. The text below is
+the record as it stood.
+
 The chip integrator times bahia_mcf from its own timing views
 (``bahia_mcf_slow.lib`` and ``bahia_mcf_fast.lib`` of ``make handoff``),
 which the top's layout session writes one corner a session, with each lane
