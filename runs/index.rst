@@ -219,3 +219,13 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - -
      - -
      - top_view_vs_flat_2
+   * - clean make signoff in one pass on a replaced machine, A and B1 at both levels, own checks; guarded timing checks again
+     - c6dc34d, 68c18c4
+     - sign-off PASS at both levels of A and B1; own checks pass, with the guard too
+     - +29.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,459
+     - signoff_clean_3
