@@ -90,3 +90,21 @@ SPEFs and once with B1's.
      - PASS, the same figures as without the guard; guard: 360 nets match
 
 Every guard line read ``largest difference 0.0000 fF``.
+
+Release runs
+------------
+
+After the run above, the clone was brought to commit 68c18c4 and ``signoff
+run --release`` ran on its layouts, with ``--out`` folders of their own:
+``bahia_mcf_b1`` with ``-j 8`` from 10:54 to 12:16 (its DRC deck 78 minutes),
+and both lanes with ``-j 3`` beside it.
+
+.. code-block:: text
+
+   SIGNOFF PASS mcf_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mcf_lane_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bahia_mcf_b1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each report has ``release: true``. ``bahia_mcf``'s release run was not
+repeated here; it passed at release 1.0 (run record signoff_clean_1) and on
+the layouts of run record signoff_clean_2.
