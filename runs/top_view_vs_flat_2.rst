@@ -14,6 +14,9 @@ The eight ports are the ones whose paths run inside a lane. One path was
 followed at FF in three sessions, on revision A's layouts rebuilt in a clean
 clone of commit c6dc34d: ``scan_in[1]`` into lane 0's first scan register
 (``u_lane0/u_slot_table.g_entry[6].contents[2]``), hold, zero port delays.
+The sessions ran outside make, from copies of checks/top_view_vs_flat.tcl
+limited to three ports and with the full path reported; the copies are not
+committed.
 
 .. list-table::
    :header-rows: 1
