@@ -13,8 +13,9 @@ set_load 4 [all_outputs]
 # Asynchronous resets
 # rst_n and presetn assert at any time and feed only the reset synchronizers,
 # which release them on a clock edge of their own domain. Their wires are
-# bounded to one clk period, and removal is left to the synchronizers.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# bounded to one functional clk period, and removal is left to the
+# synchronizers.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings
@@ -22,7 +23,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # synchronizers and holds address, data and response steady meanwhile. Every
 # path between the clocks is bounded to one clk period, well inside the two
 # synchronizer cycles, and hold has no meaning between unrelated clocks.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,7 +1,11 @@
 # bahia_mcf in functional mode
 
 # Clocks
-create_clock -name clk -period 889 [get_ports clk]
+# Revision C sets its own period before reading this file.
+if {![info exists clk_period]} {
+  set clk_period 889
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 source [file join [file dirname [info script]] bahia_mcf_common.tcl]
@@ -39,11 +43,12 @@ set_output_delay {*}$pclk_edge -min 0 $apb_outputs
 # Scan
 # Chains 0 to 4 shift on clk and chain 5 on pclk. Scan ports get 40% of their
 # clock's period in both modes.
+set scan_side [expr {ceil(0.4 * $clk_period)}]
 set clk_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-set_input_delay {*}$clk_edge -max 356 $clk_scan_inputs
+set_input_delay {*}$clk_edge -max $scan_side $clk_scan_inputs
 set_input_delay {*}$clk_edge -min 0 $clk_scan_inputs
-set_output_delay {*}$clk_edge -max 356 $clk_scan_outputs
+set_output_delay {*}$clk_edge -max $scan_side $clk_scan_outputs
 set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
 set_input_delay {*}$pclk_edge -max 4000 [get_ports {scan_in[5]}]
 set_input_delay {*}$pclk_edge -min 0 [get_ports {scan_in[5]}]

@@ -1,6 +1,11 @@
 # bahia_mcf in scan shift mode
 
 # Clocks
+# The functional period still bounds the resets and crossings (see the
+# common constraints). Revision C sets its own before reading this file.
+if {![info exists clk_period]} {
+  set clk_period 889
+}
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
