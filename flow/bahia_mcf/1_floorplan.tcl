@@ -126,35 +126,46 @@ set spine_low [expr {$lower_y + $lane_height}]
 set spine_high $upper_y
 set pin_margin 1.0
 
-# West: capture halves at the corners, samples of each row beside it, ups at the spine
-edge_group left $pin_margin 25.0 [port_names cap_in* 0 127]
-edge_group left [expr {$die_height - 25.0}] [expr {$die_height - $pin_margin}] [port_names cap_in* 128 255]
-edge_group left [expr {$spine_low + 0.5}] [expr {$spine_high - 0.5}] [port_names {ups_sum* ups_tag* ups_valid}]
-set low_edge 30.0
-set band [expr {($spine_low - 0.5 - $low_edge) / 4.0}]
-for {set stream 0} {$stream < 4} {incr stream} {
-  set low [expr {$low_edge + $stream * $band}]
-  edge_group left $low [expr {$low + $band - 0.2}] [port_names [list smp${stream}_data* smp${stream}_valid]]
+# Revision C keeps revision A's pins (OUTLINE_DEF), so that it drops into
+# the same place in the chip.
+if {[info exists ::env(OUTLINE_DEF)] && $::env(OUTLINE_DEF) ne ""} {
+  source [file join $flow_root flow common outline.tcl]
+  set outline_die [dict get [read_def_outline $::env(OUTLINE_DEF)] die]
+  if {[lmap value $outline_die {format %.3f $value}] ne [lmap value [list 0 0 $die_width $die_height] {format %.3f $value}]} {
+    error "die $die_width x $die_height um differs from $::env(OUTLINE_DEF) ($outline_die)"
+  }
+  place_pins_from_def $::env(OUTLINE_DEF)
+} else {
+  # West: capture halves at the corners, samples of each row beside it, ups at the spine
+  edge_group left $pin_margin 25.0 [port_names cap_in* 0 127]
+  edge_group left [expr {$die_height - 25.0}] [expr {$die_height - $pin_margin}] [port_names cap_in* 128 255]
+  edge_group left [expr {$spine_low + 0.5}] [expr {$spine_high - 0.5}] [port_names {ups_sum* ups_tag* ups_valid}]
+  set low_edge 30.0
+  set band [expr {($spine_low - 0.5 - $low_edge) / 4.0}]
+  for {set stream 0} {$stream < 4} {incr stream} {
+    set low [expr {$low_edge + $stream * $band}]
+    edge_group left $low [expr {$low + $band - 0.2}] [port_names [list smp${stream}_data* smp${stream}_valid]]
+  }
+  set high_edge [expr {$die_height - 30.0}]
+  set band [expr {($high_edge - $spine_high - 0.5) / 4.0}]
+  for {set stream 4} {$stream < 8} {incr stream} {
+    set low [expr {$spine_high + 0.5 + ($stream - 4) * $band}]
+    edge_group left $low [expr {$low + $band - 0.2}] [port_names [list smp${stream}_data* smp${stream}_valid]]
+  }
+
+  # East: dns at the spine, capture halves at the corners
+  edge_group right [expr {$spine_low + 0.5}] [expr {$spine_high - 0.5}] [port_names {dns_sum* dns_tag* dns_valid}]
+  edge_group right $pin_margin 25.0 [port_names cap_out* 0 127]
+  edge_group right [expr {$die_height - 25.0}] [expr {$die_height - $pin_margin}] [port_names cap_out* 128 255]
+
+  # South centre: clock at the middle of the centre channel, APB, resets and scan around it
+  set centre_channel [expr {([lindex $column_x 1] + $lane_width + [lindex $column_x 2]) / 2.0}]
+  place_pin -pin_name clk -layer M5 -location [list $centre_channel 0] -force_to_die_boundary
+  set_io_pin_constraint -region bottom:[format %.3f-%.3f [expr {$centre_channel - 30.0}] [expr {$centre_channel + 30.0}]] \
+    -pin_names [port_names {rst_n pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr scan_*}]
+
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -min_distance_in_tracks
 }
-set high_edge [expr {$die_height - 30.0}]
-set band [expr {($high_edge - $spine_high - 0.5) / 4.0}]
-for {set stream 4} {$stream < 8} {incr stream} {
-  set low [expr {$spine_high + 0.5 + ($stream - 4) * $band}]
-  edge_group left $low [expr {$low + $band - 0.2}] [port_names [list smp${stream}_data* smp${stream}_valid]]
-}
-
-# East: dns at the spine, capture halves at the corners
-edge_group right [expr {$spine_low + 0.5}] [expr {$spine_high - 0.5}] [port_names {dns_sum* dns_tag* dns_valid}]
-edge_group right $pin_margin 25.0 [port_names cap_out* 0 127]
-edge_group right [expr {$die_height - 25.0}] [expr {$die_height - $pin_margin}] [port_names cap_out* 128 255]
-
-# South centre: clock at the middle of the centre channel, APB, resets and scan around it
-set centre_channel [expr {([lindex $column_x 1] + $lane_width + [lindex $column_x 2]) / 2.0}]
-place_pin -pin_name clk -layer M5 -location [list $centre_channel 0] -force_to_die_boundary
-set_io_pin_constraint -region bottom:[format %.3f-%.3f [expr {$centre_channel - 30.0}] [expr {$centre_channel + 30.0}]] \
-  -pin_names [port_names {rst_n pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr scan_*}]
-
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -min_distance_in_tracks
 
 # Every port on its own edge
 set edges [dict create \

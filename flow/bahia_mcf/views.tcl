@@ -14,11 +14,13 @@ file mkdir $::env(VIEWS_DIR)
 # The top's constraints give every input a driving cell, which the model
 # writer would fold into every arc from the clock port. The view is written
 # from a copy of the functional constraints with those lines taken out, and
-# the parent applies its own drivers.
+# the parent applies its own drivers. Every file of the constraints folder
+# is copied, since revision C's constraints read revision A's.
 set sdc_dir [file join $::env(VIEWS_DIR) constraints_$corner]
 file mkdir $sdc_dir
 set dropped 0
-foreach source [list $::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] bahia_mcf_common.tcl]] {
+set constraint_dir [file dirname $::env(SDC_FILE)]
+foreach source [lsort [glob [file join $constraint_dir bahia_mcf*.sdc] [file join $constraint_dir bahia_mcf*.tcl]]] {
   set channel [open $source]
   set lines [split [read $channel] "\n"]
   close $channel

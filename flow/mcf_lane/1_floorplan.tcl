@@ -96,15 +96,27 @@ set least_height [expr {2 * ceil($least_rows / 2.0) * $row_height}]
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set margin $::env(CORE_MARGIN)
 
+# Revision C keeps revision A's outline and pins (OUTLINE_DEF), and its
+# utilization is then what its cells give.
+if {[info exists ::env(OUTLINE_DEF)] && $::env(OUTLINE_DEF) ne ""} {
+  source [file join $flow_root flow common outline.tcl]
+  lassign [dict get [read_def_outline $::env(OUTLINE_DEF)] die] die_x1 die_y1 die_x2 die_y2
+  set fixed_core [list [expr {$die_x2 - $die_x1 - 2 * $margin}] [expr {$die_y2 - $die_y1 - 2 * $margin}]]
+}
+
 # Taps depend on the outline, so the outline is found again with the tap
 # area that the last one got, until the utilization is within 0.2 points.
 set tap_area 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
-  set needed [expr {($cell_area + $scan_growth + $tap_area + $macro_area) / $utilization}]
-  set core_height [expr {floor($needed / $least_width / (2 * $row_height)) * 2 * $row_height}]
-  set core_height [expr {max($core_height, $least_height)}]
-  set core_width [expr {max([snap_near [expr {$needed / $core_height}] $site_width],
-                            [snap_up $least_width $site_width])}]
+  if {[info exists fixed_core]} {
+    lassign $fixed_core core_width core_height
+  } else {
+    set needed [expr {($cell_area + $scan_growth + $tap_area + $macro_area) / $utilization}]
+    set core_height [expr {floor($needed / $least_width / (2 * $row_height)) * 2 * $row_height}]
+    set core_height [expr {max($core_height, $least_height)}]
+    set core_width [expr {max([snap_near [expr {$needed / $core_height}] $site_width],
+                              [snap_up $least_width $site_width])}]
+  }
 
   initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -151,7 +163,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set placed_share [expr {($cell_area + $scan_growth + $measured_tap_area + $macro_area) / ($core_width * $core_height)}]
   puts [format "floorplan pass %d: core %.3f x %.3f um, utilization %.2f %%" \
     $pass $core_width $core_height [expr {100.0 * $placed_share}]]
-  if {abs($placed_share - $utilization) < 0.002} {
+  if {[info exists fixed_core] || abs($placed_share - $utilization) < 0.002} {
     break
   }
   set tap_area $measured_tap_area
@@ -221,34 +233,38 @@ source $::env(PDN_TCL)
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
-place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list [expr {$die_width / 2.0}] $die_height] \
-  -force_to_die_boundary
+if {[info exists fixed_core]} {
+  place_pins_from_def $::env(OUTLINE_DEF)
+} else {
+  place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list [expr {$die_width / 2.0}] $die_height] \
+    -force_to_die_boundary
 
-set chains [dict get $::env(SCAN_CHAINS) clk]
-set column_width [expr {$die_width / [llength $chains]}]
-set scan_ports {}
-foreach number $chains {
-  set column [lsearch $chains $number]
-  set names [list "scan_in\[$number\]" "scan_out\[$number\]"]
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $::env(PIN_EDGE) \
-    [expr {$column * $column_width + 2.0}] [expr {($column + 1) * $column_width - 2.0}]]
-  lappend scan_ports {*}$names
-}
-
-set ports {}
-foreach port [$block getBTerms] {
-  set name [$port getName]
-  if {[$port getSigType] in {POWER GROUND} || $name eq "clk" || $name in $scan_ports} {
-    continue
+  set chains [dict get $::env(SCAN_CHAINS) clk]
+  set column_width [expr {$die_width / [llength $chains]}]
+  set scan_ports {}
+  foreach number $chains {
+    set column [lsearch $chains $number]
+    set names [list "scan_in\[$number\]" "scan_out\[$number\]"]
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $::env(PIN_EDGE) \
+      [expr {$column * $column_width + 2.0}] [expr {($column + 1) * $column_width - 2.0}]]
+    lappend scan_ports {*}$names
   }
-  lappend ports $name
-}
-set_io_pin_constraint -region $::env(PIN_EDGE):* -pin_names $ports
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-  -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
-foreach port [$block getBTerms] {
-  if {[$port getSigType] ni {POWER GROUND} && [$port getFirstPinPlacementStatus] eq "NONE"} {
-    error "port [$port getName] is not placed"
+
+  set ports {}
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND} || $name eq "clk" || $name in $scan_ports} {
+      continue
+    }
+    lappend ports $name
+  }
+  set_io_pin_constraint -region $::env(PIN_EDGE):* -pin_names $ports
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
+    -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND} && [$port getFirstPinPlacementStatus] eq "NONE"} {
+      error "port [$port getName] is not placed"
+    }
   }
 }
 
