@@ -13,6 +13,7 @@ include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/check.mk
 include tools/eco.mk
+include tools/rev_c.mk
 include checks/checks.mk
 include eco/b1/sim.mk
 include tools/handoff.mk

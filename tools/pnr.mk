@@ -14,7 +14,10 @@ LANE_VIEWS := build/mcf_lane/views
 # The tree builder trades skew for slack unless it has a bound.
 LANE_CTS_ARGS ?= -max_skew 25
 
-LANE_ENV := RESULTS_DIR=$(abspath $(LANE_LAYOUT)) \
+# Revision C adds its outline here (OUTLINE_DEF)
+LANE_EXTRA_ENV ?=
+
+LANE_ENV := $(LANE_EXTRA_ENV) RESULTS_DIR=$(abspath $(LANE_LAYOUT)) \
             REPORTS_DIR=$(abspath $(LANE_LAYOUT))/reports \
             SYNTH_NETLIST_FILES=$(abspath $(LANE_NETLIST)) \
             SDC_FILE=$(abspath $(LANE_SDC)) \

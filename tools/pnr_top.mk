@@ -6,10 +6,14 @@ TOP_LAYOUT := build/bahia_mcf/layout
 TOP_NETLIST ?= build/bahia_mcf/synth/bahia_mcf.v
 TOP_LANE_VIEWS ?= build/mcf_lane/views
 TOP_LANE_CLOCK ?= build/mcf_lane/layout/reports/6_final.metrics
+TOP_SDC ?= constraints/bahia_mcf_func.sdc
+TOP_POWER_FILE ?= signoff/bahia_mcf_power.toml
+# Revision C adds its outline and bit-0 reserve here
+TOP_EXTRA_ENV ?=
 
 TOP_SCRIPTS := $(addprefix $(TOP_FLOW)/,config.tcl load.tcl reports.tcl 1_floorplan.tcl 3_place.tcl 4_groute.tcl) \
                $(addprefix flow/common/,platform.tcl checks.tcl scan.tcl spares.tcl reports.tcl)
-TOP_INPUTS := $(TOP_NETLIST) constraints/bahia_mcf_func.sdc constraints/bahia_mcf_common.tcl \
+TOP_INPUTS := $(TOP_NETLIST) $(TOP_SDC) constraints/bahia_mcf_func.sdc constraints/bahia_mcf_common.tcl \
               $(TOP_LANE_VIEWS)/mcf_lane.lef $(TOP_LANE_VIEWS)/mcf_lane_slow.lib $(TOP_LANE_VIEWS)/mcf_lane_fast.lib
 
 # The tree builder trades skew for slack unless it has a bound.
@@ -20,8 +24,9 @@ TOP_CTS_ARGS ?= -max_skew 30
 # that took 12,485 buffers and left the spine overflowing.
 TOP_PNR_SETTINGS ?= set_signoff_parts -noise_cures 0
 
-TOP_ENV := NUM_CORES=$(TOP_PNR_THREADS) \
+TOP_ENV := $(TOP_EXTRA_ENV) NUM_CORES=$(TOP_PNR_THREADS) \
            RESULTS_DIR=$(abspath $(TOP_LAYOUT)) \
+           SDC_FILE=$(abspath $(TOP_SDC)) \
            SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
            LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) \
            LANE_CLOCK_REPORT=$(abspath $(TOP_LANE_CLOCK)) \
@@ -52,8 +57,8 @@ top-place: $(TOP_LAYOUT)/3_place.odb
 top-groute: $(TOP_LAYOUT)/4_groute.odb
 top-cts: $(TOP_LAYOUT)/5_cts.odb
 top-route: $(TOP_LAYOUT)/7_route.odb
-top-final: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds signoff/bahia_mcf_power.toml
-top-power: signoff/bahia_mcf_power.toml
+top-final: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds $(TOP_POWER_FILE)
+top-power: $(TOP_POWER_FILE)
 top-pictures: $(TOP_LAYOUT)/reports/3_place_cells.png $(TOP_LAYOUT)/reports/4_groute_congestion.png \
               $(TOP_LAYOUT)/reports/final_cells.png
 
@@ -114,7 +119,7 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/klayout.lyt $(TOP
 	$(GDS_DATES) $@ >> $(TOP_LAYOUT)/final_gds.log 2>&1 || { rm -f $@; tail -n 5 $(TOP_LAYOUT)/final_gds.log; exit 1; }
 
 # Power sources for the sign-off's drop analysis, on the bump pattern
-signoff/bahia_mcf_power.toml: $(TOP_LAYOUT)/final.def $(TOP_FLOW)/bumps.tcl
+$(TOP_POWER_FILE): $(TOP_LAYOUT)/final.def $(TOP_FLOW)/bumps.tcl
 	$(TOP_ENV) BUMPS_FILE=$(abspath $@) laypnr -threads 1 -no_splash -exit $(TOP_FLOW)/bumps.tcl \
 	  > $(TOP_LAYOUT)/bumps.log 2>&1 || { tail -n 30 $(TOP_LAYOUT)/bumps.log; exit 1; }
 

@@ -5,10 +5,10 @@ SYNTH_SCRIPT := tools/synth.tcl
 LANE_RTL := rtl/lib/mcf_clock_gate.sv rtl/lib/mcf_history_ram.sv rtl/lib/mcf_tap_ram.sv $(wildcard rtl/lane/*.sv)
 TOP_RTL := $(LANE_RTL) rtl/lib/mcf_reset_sync.sv rtl/lib/mcf_sync.sv $(wildcard rtl/top/*.sv)
 
-# gatesyn LEVEL OUTPUT_FOLDER [MACS_PER_LANE]
+# gatesyn LEVEL OUTPUT_FOLDER [MACS_PER_LANE] [OPTIONS]
 define run_gatesyn
 	@mkdir -p $(2)
-	gatesyn $(SYNTH_SCRIPT) level=$(1) out=$(2) threads=$(SYNTH_THREADS) $(if $(3),macs=$(3)) > $(2)/synth.log 2>&1 \
+	gatesyn $(SYNTH_SCRIPT) level=$(1) out=$(2) threads=$(SYNTH_THREADS) $(if $(3),macs=$(3)) $(4) > $(2)/synth.log 2>&1 \
 	  || { tail -n 30 $(2)/synth.log; exit 1; }
 	@cat $(2)/summary.txt
 endef

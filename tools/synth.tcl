@@ -1,6 +1,6 @@
-# gatesyn tools/synth.tcl level=NAME out=FOLDER [threads=N] [macs=N] [lane_view=LIB]
+# gatesyn tools/synth.tcl level=NAME out=FOLDER [threads=N] [macs=N] [lane_view=LIB] [rtl=FOLDER] [sdc=FILE]
 
-set options [dict create threads 4 macs "" lane_view build/mcf_lane/views/mcf_lane_slow.lib]
+set options [dict create threads 4 macs "" lane_view build/mcf_lane/views/mcf_lane_slow.lib rtl rtl sdc ""]
 foreach word $argv {
   lassign [split $word =] key value
   dict set options $key $value
@@ -48,9 +48,11 @@ set_register_policy keep
 set_keep_registers
 
 # Design
+# Revision C reads the patched copy of the sources.
+set rtl [dict get $options rtl]
 set lane_files [concat \
-  rtl/lib/mcf_clock_gate.sv rtl/lib/mcf_history_ram.sv rtl/lib/mcf_tap_ram.sv \
-  [lsort [glob rtl/lane/*.sv]]]
+  $rtl/lib/mcf_clock_gate.sv $rtl/lib/mcf_history_ram.sv $rtl/lib/mcf_tap_ram.sv \
+  [lsort [glob $rtl/lane/*.sv]]]
 
 switch $level {
   mcf_lane {
@@ -72,7 +74,7 @@ switch $level {
       flow_warning "no $lane_view yet, so paths at the lane pins are estimates"
     }
     read_rtl -top bahia_mcf -blackbox mcf_lane \
-      [concat rtl/lib/mcf_reset_sync.sv rtl/lib/mcf_sync.sv $lane_files [lsort [glob rtl/top/*.sv]]]
+      [concat $rtl/lib/mcf_reset_sync.sv $rtl/lib/mcf_sync.sv $lane_files [lsort [glob $rtl/top/*.sv]]]
     set kept_nets {
       u_crossbar.sat_low_i u_crossbar.sat_high_i u_crossbar.dns_bit0_i
       u_crossbar.sat_low_q u_crossbar.sat_high_q u_crossbar.dns_bit0_q
@@ -83,7 +85,11 @@ switch $level {
   }
 }
 
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+set sdc [dict get $options sdc]
+if {$sdc eq ""} {
+  set sdc constraints/${level}_func.sdc
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # Nets of the revision B1 change
 # The ECO rewires these nets with spare gates, so they must reach the
