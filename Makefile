@@ -16,6 +16,7 @@ include tools/eco.mk
 include tools/rev_c.mk
 include checks/checks.mk
 include eco/b1/sim.mk
+include eco/c/sim.mk
 include tools/handoff.mk
 
 .PHONY: all help ci bench-signoff early-signoff

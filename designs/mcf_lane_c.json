@@ -1,0 +1,46 @@
+{
+  "top": "mcf_lane",
+  "files": [
+    "build/b1/rtl/lib/mcf_clock_gate.sv",
+    "build/b1/rtl/lib/mcf_history_ram.sv",
+    "build/b1/rtl/lib/mcf_tap_ram.sv",
+    "build/b1/rtl/lane/*.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.813, "target_ns": 0.813}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "bahia_mcf_tb",
+    "files": [
+      "build/b1/rtl/lib/mcf_reset_sync.sv",
+      "build/b1/rtl/lib/mcf_sync.sv",
+      "build/b1/rtl/top/*.sv",
+      "build/c/tree/model/mcf_model_pkg.sv",
+      "build/c/tree/tb/bahia_mcf_tb.sv"
+    ],
+    "inc": ["build/c/tree/tb"],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=order_step_swap +seed=2",
+      "+test=gaps +seed=3",
+      "+test=two_board +seed=4",
+      "+test=taps +seed=5",
+      "+test=clk_reset +seed=6",
+      "+test=apb_reset +seed=7",
+      "+test=saturate +seed=8",
+      "+test=status +seed=9",
+      "+test=low_clamp +seed=10",
+      "+test=gap_delays +seed=11",
+      "+test=converter_rate +seed=12"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/c/tree/model/mcf_model_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/mcf_lane/config.tcl", "sdc": ["constraints/mcf_lane_c_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,83 @@
+# Revision C keeps revision A's die, grid and bumps, so it takes A's power
+# sources, which make top-power generates from A's final layout. make
+# c-top-final writes C's own copy beside its layout for comparison.
+include = ["signoff/bahia_mcf_c.limits.toml", "signoff/bahia_mcf_power.toml"]
+design = "designs/bahia_mcf_c.json"
+
+[vars]
+lane_views = "build/c/mcf_lane/views"
+
+[files]
+synth = "build/c/bahia_mcf/synth/bahia_mcf.v"
+def = "build/c/bahia_mcf/layout/final.def"
+gds = "build/c/bahia_mcf/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bahia_mcf_c_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bahia_mcf_c_shift.sdc"]
+
+# Clocks and resets, which the budgets leave out
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "mcf_lane"
+lef = "$lane_views/mcf_lane.lef"
+gds = "build/c/mcf_lane/layout/final.gds"
+report = "build/signoff/mcf_lane_c/report.json"
+lib = { slow = "$lane_views/mcf_lane_slow.lib", typical = "$lane_views/mcf_lane_typical.lib", fast = "$lane_views/mcf_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/b1/rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/b1/rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains by location"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "board resets that assert at any time; each domain releases them through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.ack"]
+reason = "the bridge's four-phase request and acknowledge, single levels through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.command_addr", "u_apb_bridge.command_write", "u_apb_bridge.command_data",
+        "u_apb_bridge.answer_data", "u_apb_bridge.answer_error"]
+reason = "the access and its answer are held from before the request or acknowledge rises until it falls, and are read only behind the synchronized handshake"
+
+[power]
+workload = "test=workload"
+# Each lane draws from the top's mesh through its M5 supply pins, at the
+# power of its own passing run.

@@ -1,0 +1,69 @@
+include = "signoff/mcf_lane_c.limits.toml"
+design = "designs/mcf_lane_c.json"
+
+# Revision C is synthesized and laid out in full from B1's patched sources
+# (make c-synth c-lane-views), inside revision A's outline and pins.
+[files]
+synth = "build/c/mcf_lane/synth/mcf_lane.v"
+def = "build/c/mcf_lane/layout/final.def"
+gds = "build/c/mcf_lane/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcf_lane_c_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcf_lane_shift.sdc"]
+
+# Lane edge, against the top's registers (derived in the functional SDC)
+[[timing.port]]
+name = ["rst_n", "smp_*", "slot_*", "fade_*", "board_lag*", "chain_pos*", "psum_in_*", "cfg_in_*", "psum_out_*", "cfg_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.484]
+output_ns = [0.0, 0.484]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# The clock, and the lane number, which is tied at the top and bounded by
+# set_max_delay
+[[timing.port]]
+name = ["clk", "lane_id*"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/b1/rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/b1/rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains by location"
+
+[[crossing]]
+scheme = "static"
+from = ["lane_id"]
+reason = "the top ties the lane number to a constant at every instance, so it never changes"
+
+[power]
+workload = "test=workload"
