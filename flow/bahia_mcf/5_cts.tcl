@@ -28,6 +28,17 @@ set lane_delays [balance_lane_clocks slow $::env(LANE_CLOCK_CELLS) $::env(LANE_C
 dict for {lane cells} $lane_delays {
   puts "lane clock delay: $lane [lmap cell $cells {get_property [get_cells $cell] ref_name}]"
 }
+
+# Port register clocks
+# On revision C's first layout the tree left the registers on port paths
+# 25 ps before the lanes, and the capture bus inputs missed setup by 13 ps
+# after repair, so early leaves get delay buffers. A minimum lead of 0
+# leaves the tree as built, as for revision A.
+if {$::env(PORT_CLOCK_MIN_LEAD) > 0} {
+  for {set round 1} {$round <= $::env(PORT_CLOCK_MAX_CELLS)} {incr round} {
+    balance_port_clocks slow $::env(LANE_CLOCK_CELLS) $::env(PORT_CLOCK_MIN_LEAD) $round
+  }
+}
 global_connect
 
 # Port budgets against the built tree

@@ -92,6 +92,11 @@ env_default LANE_CLOCK_REPORT [file join $::env(LANE_VIEWS) .. layout reports 6_
 env_default LANE_CLOCK_MIN_LEAD 6
 env_default LANE_CLOCK_CELLS {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 env_default LANE_CLOCK_MAX_CELLS 2
+# A leaf of the tree whose port registers lead the top's mean by this much
+# (ps) gets a delay buffer, up to PORT_CLOCK_MAX_CELLS in a row. Revision A
+# was built without (0).
+env_default PORT_CLOCK_MIN_LEAD 0
+env_default PORT_CLOCK_MAX_CELLS 2
 
 # Repair after the tree (ps)
 # Hold repair keeps the setup margin too. With 10 ps, and none kept by the
