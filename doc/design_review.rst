@@ -180,3 +180,77 @@ rows, which is in run record top_ir_1.
        layout flow as in shift mode.
      - own flat-timing and shift-timing checks at SS and FF (pass; run
        records top_clock_1 and signoff_clean_1)
+
+Revision C, the 1.23 GHz grade
+------------------------------
+
+The plan of revision C was reviewed for its budgets from the requirements,
+the plan and the draft limits alone. One more fault was found in C's first
+layout (C3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 31 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The plan set 813 ps and the draft limits 813.8 ps. At 813.8 ps a
+       converter 1 ppm fast loses a sample every 6.5 ms and no gap slot ever
+       occurs, and the timing limit was 0.8 ps looser than the plan.
+     - high
+     - 813 ps in both locked limits and in the plan.
+     - the C constraints' ``create_clock`` (813 ps, set in the C functional
+       constraints) and the sign-off's ``period_ns`` of 0.813 at both levels
+       (run record c_layout_1)
+   * - G2
+     - The bench's rate comes from samples per slot at the nominal period
+       and every slot is filled, so it gives clk/8 by construction and never
+       drives the 153.6 MS/s stream with its gap slot about every 1,015
+       slots.
+     - high
+     - A run outside the locked bench (``converter_rate``, a patch in
+       eco/c) feeds every lane from a converter at 153.6 MS/s against the
+       813 ps clock, checks every output against the model across the gaps
+       and reports the rate from simulated time.
+     - ``converter_rate`` in C's bench list: 153.600 MS/s, 2 gap slots a
+       lane (slots 280 and 1,295), 3,916 outputs checked across a gap
+       (pass); the same run on A's RTL fails at slot 280, as it should
+   * - G3
+     - Port budgets scaled with the period (330 ps and 403 ps) would give
+       the block 37 ps that nothing outside it has.
+     - medium
+     - C keeps 360 ps and 440 ps in the locked limits.
+     - sign-off port budgets and slack of ``bahia_mcf_c`` (pass; run record
+       c_layout_1)
+   * - G4
+     - A's first synthesis already used 24% SLVT at 889 ps, so at 813 ps the
+       MAC adder and board_lag paths might not close within the 35% cap.
+     - medium
+     - C is synthesized and placed at 813 ps first, with the SLVT share and
+       worst paths recorded, before any other work; an RTL stage for C alone
+       if needed.
+     - run record c_trial_1: lane +27.3 ps placed at 3.4% SLVT, top
+       +35.8 ps; no RTL change needed
+   * - G5
+     - A's 100 ps reserve on ``dns`` bit 0 leaves repair chasing -14 ps at
+       813 ps, and B1's OR is in C's RTL anyway.
+     - medium
+     - C's flow sets the reserve to zero (``BIT_ZERO_MARGIN``); A's and B1's
+       keep 100 ps.
+     - C's routed top at SS with B1's OR: +127.5 ps (I) and +146.0 ps (Q) on
+       bit 0 (run record c_layout_1)
+   * - C3
+     - On C's first layout the tree left the registers on port paths 25 ps
+       before the lanes' registers at SS. After repair the capture bus inputs
+       missed setup by 13.3 ps at global route, and the port skew was
+       54.7 ps against the 40 ps allowed.
+     - high
+     - Every leaf of the top's tree whose earliest port register leads the
+       top's mean by 15 ps or more gets a delay buffer at its driver, sized
+       at SS (``PORT_CLOCK_MIN_LEAD``, C only).
+     - sign-off ``clocks`` and ``slack`` of ``bahia_mcf_c`` (pass; run record
+       c_layout_1)

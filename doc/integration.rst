@@ -133,6 +133,16 @@ final layout. The chip's bumps over the block should be at least as dense.
 The drop on the new grid is judged by the top's own sign-off, not by this
 run.
 
+The power that the drop analysis draws is an upper bound. Each SRAM counts
+with its model's own Liberty power and, on top of that, the specification's
+6 mW or 3 mW. A lane of revision A draws 63.39 mW on the workload: 31.23 mW
+of SRAM models, 24.00 mW of the specification's SRAM power, and 8.16 mW of
+cells (3.60 mW sequential, 2.76 mW combinational, 1.81 mW clock tree). With
+the specification's SRAM power alone it would be about 32.2 mW. A lane of
+revision C draws 69.45 mW in the same split (34.09, 26.40 and 8.95 mW).
+The chip's own power budget should take the SRAMs from their real views
+(run record power_split_1).
+
 Clocks
 ------
 
@@ -330,6 +340,7 @@ Estimates
 
 The SRAMs (fakeram_256x128 and fakeregfile_128x64) have typical timing
 views only. Their arcs take a 10% derate each way at every corner in place
-of the 5% of the logic, and their power is taken as 6 mW and 3 mW. Every
+of the 5% of the logic, and their power is the models' own plus 6 mW and
+3 mW (see Power). Every
 lane figure that includes an SRAM arc, and so each lane and top timing view
 at SS and FF, is an estimate until corner views of the memories exist.

@@ -347,9 +347,48 @@ straps in its own regions and an M8/M9 mesh over the die, joined to every
 lane's M5 pins by stacks through M6 and M7. The 3% static drop per rail is
 shared as 0.5% inside a lane and 2.5% at the top. The lane's own analysis
 feeds it along the whole length of its M5 pins, so the drop along those
-straps between the top's stacks counts at the top. SRAM power is taken as
-6 mW per 256x128 and 3 mW per 128x64, 24 mW a lane, and each lane counts at
-the power of its own sign-off run (63.4 mW, run record lane_signoff_2).
+straps between the top's stacks counts at the top. Each lane counts at the
+power of its own sign-off run on the workload.
+
+The specification's SRAM power (6 mW per 256x128 and 3 mW per 128x64, 24 mW
+a lane) is what the sign-off adds to each SRAM instance. The SRAM models have
+Liberty power of their own, which the analysis counts as well, so every SRAM
+is counted twice and the power and drop figures below are upper bounds. The
+lane's sign-off run splits as follows (run record power_split_1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of a lane's power
+     - Revision A (mW)
+     - Revision C (mW)
+   * - SRAM models' own Liberty power, 4 x 128x64 and 2 x 256x128
+     - 31.23 (6.21 and 3.20 each)
+     - 34.09 (6.78 and 3.49 each)
+   * - specification's SRAM power, added per instance
+     - 24.00
+     - 26.40
+   * - macros in all
+     - 55.23
+     - 60.49
+   * - sequential cells
+     - 3.60
+     - 3.81
+   * - combinational cells
+     - 2.76
+     - 3.19
+   * - clock tree
+     - 1.81
+     - 1.95
+   * - lane in all
+     - 63.39
+     - 69.45
+
+With the SRAMs at the specification's figure alone a lane would draw about
+32.2 mW (A) and 35.4 mW (C). The drop analysis draws the whole figure in the
+table from the lane's M5 pins, so the lane's 0.20% and the top's 2.22% are
+figures for about twice the real SRAM power. The C column is from run
+record c_layout_1.
 
 Top grid
 ~~~~~~~~
@@ -498,6 +537,89 @@ The targets check holds the placed count within 10% of the corrected plan.
 The figures as placed come from the routed layouts of the frozen RTL (run
 records lane_signoff_2 and top_route_1): 15,367 cells a lane and 17,183 at
 the top, 140,119 in all.
+
+Revision C, the 1.23 GHz grade
+------------------------------
+
+Revision C is the same block at 813 ps (1.23 GHz), so that a lane keeps up
+with a 153.6 MS/s converter stream (8 x 19.2 MHz). It is synthesized and laid
+out in full from B1's sources, so both of B1's changes are in its RTL, and it
+keeps A's outline, pins, supply pins, grid and bump feed points, so it drops
+into the same place in the chip. The levels are ``mcf_lane_c`` and
+``bahia_mcf_c``, and the modules, ports, clocks and modes keep A's names.
+
+A lane takes one sample a slot, so at 813 ps it can take 153.75 MS/s, just
+above the stream. About one slot in 1,015 then has no sample. B1's write
+pointer moves only on a valid sample, so such a gap slot leaves every delay
+as it was, and this is what makes the grade usable. In revision A's RTL the
+same gap would shift every delay by one sample.
+
+Budgets at 813 ps
+~~~~~~~~~~~~~~~~~
+
+After 27 ps of uncertainty 786 ps of the cycle remain, 76 ps less than at
+889 ps. The ports keep the specification's outside delays, because the pins
+and the neighbours stay, so every port path loses the whole 76 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Revision A (889 ps)
+     - Revision C (813 ps)
+   * - lane side of a lane pin
+     - 302 ps
+     - 302 ps
+   * - top side of a lane pin
+     - 560 ps
+     - 484 ps
+   * - wire of a config ring hop, lane output register to the next lane's
+       input register
+     - 258 ps
+     - 182 ps
+   * - scan ports, 40% of the period, rounded up
+     - 356 ps
+     - 326 ps
+   * - bound on the resets and on the clk to pclk crossings
+     - 889 ps
+     - 813 ps
+   * - samples; ups, dns and cap; APB
+     - 360 ps; 440 ps; 4 ns
+     - the same
+
+The lane keeps its 302 ps sides, since its port registers and buffers do not
+get faster, so the top's side takes the cut. Its worst case, from the west
+edge to the far lanes, needs about 419 ps of the 484, and a ring hop about
+89 ps of the 182. The ``dns`` cycle holds about 727 ps of wire, mux and
+select in the first estimate above, plus B1's OR in bit 0, so C keeps no
+bit-0 reserve for spare gates (``BIT_ZERO_MARGIN`` 0). A's and B1's flows
+keep 100 ps. On the routed top bit 0 had +127.5 ps (I) and +146.0 ps (Q)
+at SS (run record c_layout_1).
+
+The constraints are A's with the period set to 813 ps in C's own
+functional files, and every derived budget above follows from the period
+there. The lane's shift constraints are A's, since shift runs at 10 ns.
+
+Layout
+~~~~~~
+
+C's floorplans read A's floorplan DEFs and take the die, the cores and every
+signal pin from them, so macros, taps, grids and pins land where A has them.
+C's lane has 545 more cells than A's as placed, so its utilization at A's
+outline is 54.46% at the floorplan against A's 54.01%. The first synthesis
+and placement at 813 ps closed with positive slack at both levels, within the
+35% SLVT cap (run record c_trial_1), so no pipeline stage was added.
+
+On C's first top layout the tree left the registers on port paths ahead of
+the lanes' registers, and the capture bus inputs missed setup after repair.
+C's clock step therefore delays each leaf of the top's tree whose earliest
+register on a port path leads the top's mean clock arrival by 15 ps or more,
+with one sized buffer at the leaf's driver (design review C3). A's and B1's
+trees are built without this step.
+
+SRAM power is the specification's, scaled with the clock to 6.6 mW per
+256x128 and 3.3 mW per 128x64, and the drop limits stay 0.5% in a lane and
+2.5% at the top.
 
 Status
 ------

@@ -63,3 +63,20 @@ mcf_lane_b1,setup_slack_ns,0.033997
 mcf_lane_b1,synth_cells,13095
 mcf_lane_b1,timed_endpoints,11466
 mcf_lane_b1,wire_length_um,150739
+mcf_lane_c,bench_converter_msps,153.6
+mcf_lane_c,bench_msps,153.752
+mcf_lane_c,bench_traffic_end_ns,28578
+mcf_lane_c,bench_traffic_start_ns,18822
+mcf_lane_c,cell_area_um2,2604.32
+mcf_lane_c,core_area_um2,11380.6
+mcf_lane_c,die_area_um2,12328.4
+mcf_lane_c,excepted_endpoints,504
+mcf_lane_c,exceptions,6
+mcf_lane_c,hold_slack_ns,0.009358
+mcf_lane_c,max_delays_ns,10.813
+mcf_lane_c,period_ns,0.813
+mcf_lane_c,power_mw,69.4452
+mcf_lane_c,setup_slack_ns,0.032833
+mcf_lane_c,synth_cells,13953
+mcf_lane_c,timed_endpoints,11466
+mcf_lane_c,wire_length_um,150528
