@@ -219,6 +219,10 @@ is asserted, before the lock, and for 256 cycles after a write to ``CTRL``,
 On the first board (``CTRL.FIRST`` = 1) the chain starts from a zero sum with
 the valid set from the lock on; ``ups_*`` is not used.
 
+After every lock, ``dns_sum`` of the outputs of slots 0 to 31 is unspecified,
+even where ``dns_valid`` is 1, so a check must not compare it. ``dns_valid``
+and ``dns_tag`` keep their rules for these slots.
+
 APB registers
 -------------
 
@@ -444,3 +448,10 @@ bank (``addr[9:0]`` is the word, row * 4 + tap) over the lane registers
 (``addr[7:0]`` is the byte offset). A lane holds a request in its register
 while a tap-bank read is outstanding, so the ring carries one request at a
 time and its order is the bus order.
+
+A tap access for the bank that the lane's MACs still read waits in the input
+register until they have left that bank, and then completes as usual. After a
+swap the MACs stay on the old bank for ``4 * chain_pos + 8 * board_lag``
+cycles, 148 at most.
+The top never sends such an access, because it holds tap accesses for 24
+slots after a swap, but the lane does not rely on that.

@@ -346,3 +346,307 @@ What stays open
 - Coverage and gate-level simulation were not rerun with the new cases.
 - The slowed clk is outside the 889 ps of the interface. It is used only to
   show the handshake rule and is not a timing claim.
+
+The last four survivors: kills, proofs and limits
+-------------------------------------------------
+
+The four survivors above were taken up again on the same frozen RTL. The
+draws were repeated first with ``signoff run signoff/bahia_mcf.toml --only
+mutants --out build/h_mut/bahia_mcf -j 4`` and the same for
+``signoff/mcf_lane.toml`` into build/h_mut/mcf_lane. They drew the same
+mutants under the same numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Level
+     - Result
+     - Survivors
+   * - top
+     - all 30 of 30 caught (1 more proved equivalent), control 18 of 20
+     - 91, 96
+   * - lane
+     - all 29 of 30, control 19 of 20
+     - 27, 97
+
+Each survivor was turned into a patch of the RTL in tests/mutants, which
+``checks/mutants.mk`` applies to a copy under its output folder. A patch
+changes the module, so all eight lanes carry the change where the sign-off
+draw of the top names a single lane. For the proofs this is the harder case,
+since a proof that no lane can show the change also covers any one lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 24 36
+
+   * - Mutant
+     - Change (patch)
+     - Outcome
+     - Evidence
+   * - lane 27
+     - ``request_done`` flips at every edge at which the ring input is held
+       (lane_27.patch)
+     - killed by the new lane testbench
+     - see below
+   * - top 91
+     - ``config_bank_read`` loads when no tap access issues and holds when
+       one does (top_91.patch)
+     - not proved, no verdict in 2400 s
+     - see below
+   * - lane 97
+     - ``entry_bank`` reads ``written`` at the read index with bit 2 at 0
+       (lane_97.patch)
+     - not proved, no verdict in 2400 s
+     - see below
+   * - top 96
+     - ``entry_valid`` reads ``written`` at the read index with bit 4 at 1
+       (top_96.patch)
+     - not killed, not proved, documented
+     - changes only ``dns_sum`` of slots 0 to 15 after a lock
+
+Lane mutant 27
+~~~~~~~~~~~~~~
+
+The top never sends a tap access while a lane's MACs read the shadow bank,
+since it holds tap accesses for 24 slots after a swap. The lane itself still
+holds such an access until its MACs have left the bank, and the mutant shows
+only there, so it can only be reached at the lane's own ports. The new
+testbench tests/mcf_lane_tb.sv drives one lane (lane 5 at position 7, lag 15)
+the way the top's slot timer and ring master do. It swaps every 32 slots, so
+no two swaps come closer than the top allows, and right after two of the
+swaps it writes a row and reads a row of the bank that the MACs still read.
+It checks every answer on the ring, reads both rows back once the lane has
+passed the last swap, and fails unless the held write and the held read each
+waited at least half the lag (74 cycles). doc/interface.rst now states this
+hold in its config ring section.
+
+``make mutant-bench MUTANT_OUT=build/h_mut/mutants`` builds and runs it on
+the RTL, and ``make mutant-bench-kill`` on a copy with lane_27.patch, which
+passes only when the run fails.
+
+.. code-block:: text
+
+   RTL:       the write of row 5 waited up to 138 cycles
+              the reads of row 3 waited up to 151 cycles
+              mcf_lane_tb: pass
+   mutant 27: BENCH FAIL [822.5 ns, cycle 923] bank 0 within the lag: read of row 3 tap 0
+              returned 00000000, expected 00653288
+              lane_27: mcf_lane_tb fails on the mutant, as it must
+
+The same bench built against the sign-off report's mutated.v of the lane
+(build/h_mut/lane_tb_mut) passes with ``+signoff_mutant=150`` (no mutant) and
+fails with ``+signoff_mutant=27``, with the same first line. It would go
+into signoff/mcf_lane.toml as:
+
+.. code-block:: toml
+
+   [[extra_bench]]
+   top = "mcf_lane_tb"
+   files = ["model/mcf_model_pkg.sv", "tests/mcf_lane_tb.sv"]
+   plusargs = ["+seed=1"]
+
+``signoff validate`` accepts a copy of signoff/mcf_lane.toml with this entry
+(build/h_mut/mcf_lane_extra.toml), and ``signoff run
+build/h_mut/mcf_lane_extra.toml --only bench,mutants --out
+build/h_mut/mcf_lane_extra -j 2`` ran the new bench as a second bench of
+the mutants check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane draw
+     - Own bench (build/h_mut/mcf_lane)
+     - With the extra bench (build/h_mut/mcf_lane_extra)
+   * - all
+     - 29 of 30, 96.7%
+     - 30 of 30, 100%
+   * - control
+     - 19 of 20, 95%
+     - 19 of 20, 95%
+
+Mutant 27 failed there in the new bench's run, with the first line above,
+and 97 is the only survivor. The report notes that the design's own bench
+alone still gives 96.7% and 95%, and that this is what binds at a release.
+
+Proofs
+~~~~~~
+
+``checks/mutant_proof/prove.sh`` proves a patched copy equal to the RTL. Both
+copies are read by Yosys through its slang front end and flattened, with
+``scan_en`` tied to 0. The SRAM macros are cut out, and their pins become
+ports that the miter shares (outputs) or compares (inputs), so an SRAM's data
+is free but the same on both sides. Every clock gate becomes the enable of
+the flip-flops that it clocks, which is what the kit's latch-based cell does
+when its enable comes from the same clock. The APB bridge is replaced by a
+stand-in (``bridge_env.sv``) that may hand the registers any access from the
+APB inputs in any cycle in which none is in progress, which includes every
+order of accesses that the real bridge can give. Its answer goes to the APB
+outputs and is compared there. Both copies start from zeros, as in the
+sign-off proofs, with every input free, the reset included. SBY then runs a
+bounded search with ABC's ``bmc3`` (depth 12, at most 900 s) and, if that
+finds nothing, ABC's ``&scorr`` and ``pdr``. Only a proof passes. A
+difference or no verdict within the budget (2400 s) fails the target.
+
+A first version cut the bridge out entirely, with its outputs free. That is
+too loose for this design. The registers take a new access from the bridge
+at every ``command_start``, even while one is under way, so a free input can
+change a lane-register access into a tap access in the cycle it enters the
+ring, after the swap hold has looked at it. The real bridge never starts an
+access while its ``busy`` flag is set, and the stand-in keeps that rule.
+
+The checks on a known difference:
+
+.. code-block:: text
+
+   make mutant-proof-planted MUTANT_OUT=build/h_mut/mutants
+     planted_bank_read.patch (config_bank_read <= ~config_bank)
+     failed assertion miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_4688 at step 8
+     planted_bank_read: the proof fails on the planted change, as it must
+
+In that trace lane 0 reads a tap word from the other bank, and the two sides
+differ first at lane 1's SRAM write-data pins, which carry the ring's data
+word as it passes.
+
+Neither real mutant was proved. Both targets ended without a verdict and
+failed, as they must:
+
+.. code-block:: text
+
+   make mutant-proof-top_91 MUTANT_OUT=build/h_mut/mutants
+     prove: no verdict for bahia_mcf with top_91.patch (exit 124), see .../top_91/sby.log
+   make mutant-proof-lane_97 MUTANT_OUT=build/h_mut/mutants
+     prove: no verdict for bahia_mcf with lane_97.patch (exit 124), see .../lane_97/sby.log
+
+These two runs still had a search budget of 300 s, which ran out during
+``&scorr`` (top_91) and at depth 6 (lane_97). The search only looks for a
+difference and proves nothing. ``&scorr`` merges what it can prove equal in
+the two copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miter
+     - Latches
+     - After ``&scorr``
+     - PDR at the end of the budget
+   * - top_91
+     - 45,242
+     - 22,742
+     - frame 4, abstraction of 1,397 latches
+   * - lane_97
+     - 45,242
+     - 35,466
+     - frame 2, abstraction of 1,371 latches
+
+For top_91 everything but the ring's read path merges, close to one copy.
+For lane_97 ``entry_bank`` itself cannot be merged without the invariant
+below, so the tap rows, MACs and partial sums behind it stay apart as well.
+The same miters were also given to ABC's ``pdr`` directly, with
+generalization by counterexamples (``-c``) and no abstraction
+(build/h_mut/abc_direct, run outside make). They were stopped after 24
+minutes, top_91 in frame 4 and lane_97 in frame 2, again without a verdict.
+
+The invariants that a proof has to find are these, and both rest on more
+than one module.
+
+- Mutant 91 is seen only if a lane issues a tap read in the cycle after its
+  active bank changed. The bank changes only at a swap or a reset. A tap
+  access enters the ring only with no swap pending or draining, the ring
+  carries one access at a time, no swap can be accepted while an access is
+  in the ring, and a swap reaches the lanes' banks two cycles after it
+  fires, with its 24-slot drain already running. A clk reset clears the
+  ring one cycle after the registers, and the reset synchronizer holds the
+  reset for at least two cycles, so nothing stale survives it.
+- Mutant 97 is seen only if the entry at the read index is unwritten while
+  the entry 4 below it is written. After a lock the slot table is written in
+  order from entry 0, and the read index trails the newest entry by at most
+  19 slots, so an unwritten read index lies 13 or more above the newest
+  entry and the one 4 below it is unwritten too. Once all 32 entries are
+  written, nothing changes until the next reset.
+
+A next attempt would prove each of these as a lemma of the RTL alone and
+give it to the miter as an assumption, which leaves the miter a short
+induction.
+
+Mutant 96
+~~~~~~~~~
+
+Mutant 96 is not equivalent, and what it changes is left unspecified by the
+interface, so it can be neither killed by a test nor proved equivalent over
+the defined outputs with these tools. The mutant reads ``written`` for entry
+``r + 16`` in place of entry ``r`` below 16. That entry is written 16 slots
+after entry ``r``, so the mutant skips the lane's tap reads in its local
+slots 0 to 15 after a lock while the lag is below 16 slots, and changes
+nothing once all 32 entries are written.
+
+To see what reaches the ports, the sign-off bench of the top was built from
+the report's mutated.v with a monitor that prints every ``dns`` output with
+``dns_valid`` at 1 (build/h_mut/trace96, run outside make), and all nine runs
+were run without a mutant and with mutant 96.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Valid outputs
+     - Different
+     - Slots of the differences
+   * - order_step_swap
+     - 101,639
+     - 120
+     - 0 to 15 after its second lock
+   * - the other eight
+     - 307,866
+     - 0
+     - none
+
+In the other runs the outputs of the first slots after a lock are blanked by
+the 256 cycles that follow the CHAIN and BOARD writes. Slots 0 to 31 were
+already unspecified in the slot timing section, but the section on the dns
+port did not say so. It now states that ``dns_sum`` of slots 0 to 31 after
+every lock is unspecified even where ``dns_valid`` is 1, and that
+``dns_valid`` and ``dns_tag`` keep their rules there.
+
+A proof over the defined outputs only would have to model the tap SRAMs,
+because the mutant changes their pins. ``prove.sh`` on top_96.patch finds
+the difference at step 7, where lane 0's bank 0 read enable (``ce_in``) is 1
+in the RTL and 0 in the mutant, right after the lock (trace in
+build/h_mut/mutants/proofs/top_96/search). With the SRAMs cut out, a read
+that one side skips leaves the two sides' read data unrelated, so the
+outputs of later slots cannot be compared either. Modelling sixteen 32 kbit
+SRAMs on each side was not tried. Mutant 96 therefore stays a survivor, with
+the reason above.
+
+Equivalence checker
+~~~~~~~~~~~~~~~~~~~
+
+The team's equivalence checker was tried first on mutant 91, with the RTL as
+the reference and a flat netlist of the patched RTL from synthesis
+(``make mutant-eqcheck``, kept in tools/ because it names them). Given the
+patched RTL itself as the candidate, it refused it. With the flat netlist it
+gave no answer in 900 seconds, with both clocks, ``scan_en`` at 0 and a reset
+of both domains. These runs were made by hand in build/h_mut/eqcheck/top_91
+with the commands that the target now holds, and the target itself was only
+checked with ``make -n``.
+
+.. code-block:: text
+
+   Verdict: REJECTED (exit 3): candidate-unparsable in/gate.v:9779: parameters on an instance
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
+   102774 compare points are not decided: cap_out[0], cap_out[100], ...
+
+The open tools stand in for it on all the proofs above.
+
+Still open
+~~~~~~~~~~
+
+- Mutant 96 survives, as above.
+- Lane mutant 27 survives in the sign-off check until the extra bench is
+  listed in signoff/mcf_lane.toml, which was not edited here.
+- The proofs judge the RTL with its SRAMs, clock gates and bridge replaced
+  as described. The stand-in's rule (no access while one is in progress) is
+  read from the bridge's RTL, not proved.
+- Mutants 91 and 97 are not proved. Both are argued equivalent above, and
+  ``make mutant-proofs`` fails until a proof closes.
+- ``make mutant-eqcheck`` was checked only with ``make -n``.
