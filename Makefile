@@ -29,13 +29,14 @@ help:
 	@echo "make lane-place       lane floorplan, grid, scan and placement"
 	@echo "make top-place        top floorplan, grid, scan and placement"
 	@echo "make ci               the checks that run on every landing"
-	@echo "make signoff          both levels to GDS, sign-off and the own checks"
+	@echo "make signoff          A, B1 and C at both levels to GDS, sign-off and the own checks"
+	@echo "make c-lane-views     revision C's lane to GDS and its views (c-top-final for the top)"
 	@echo "make handoff          GDS, netlists, SPEF, LEF, Liberty and SDC in build/handoff"
 
 # Sign-off of the sources at both levels: lock, design and the bench on RTL
-bench-signoff:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-ci/$$level; \
+bench-signoff: b1-rtl c-tree
+	for config in $(LEVELS) $(addsuffix _c,$(LEVELS)); do \
+	  signoff run signoff/$$config.toml --only lock,design,bench --out build/signoff-ci/$$config; \
 	done
 
 # Constraints and taps of the placed lane and of the synthesized top
@@ -43,29 +44,37 @@ early-signoff: build/mcf_lane/layout/2_place.def build/bahia_mcf/synth/bahia_mcf
 	signoff run signoff/mcf_lane.toml --early build/mcf_lane/layout/2_place.def
 	signoff run signoff/bahia_mcf.toml --early build/bahia_mcf/synth/bahia_mcf.v
 
-# Whole sign-off from a clean checkout: revision A and then B1, both levels
+# Whole sign-off from a clean checkout: revisions A, B1 and C, both levels
 # to GDS, the sign-off command at each, then the project's own checks on all
-# four. Every layout is built first. A lane's whole run ends before its top's
-# starts, since the top's levels check reads the lane's report, and A's top
-# and B1's lane run side by side. Every step runs even after a failure, and
-# the summary lists what failed.
-SIGNOFF_JOBS ?= 10
+# six. Every layout is built first. A lane's whole run ends before its top's
+# starts, since the top's levels check reads the lane's report. The phases
+# are set by memory on 15 cores and 47 GB: a top's run peaked at 19.4 GB with
+# 8 cores (run record c_layout_1), so two tops share a phase at 7 cores each
+# and the third runs beside the own checks. Every step runs even after a
+# failure, and the summary lists what failed.
+SIGNOFF_LANE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_MAKE := $(MAKE) --no-print-directory
 
 SIGNOFF_LAYOUTS := lane-final lane-views top-final b1-rtl b1-tree b1-dry-run b1-lane-eco b1-views b1-top-eco \
-                   $(CELL_MODELS)/models.f
+                   c-tree c-lane-views c-top-final $(CELL_MODELS)/models.f
 SIGNOFF_PHASE_1 := layouts
-SIGNOFF_PHASE_2 := signoff-lane
-SIGNOFF_PHASE_3 := signoff-top signoff-b1-lane
+SIGNOFF_PHASE_2 := signoff-lane signoff-b1-lane signoff-c-lane
+SIGNOFF_PHASE_3 := signoff-top signoff-c-top
 SIGNOFF_PHASE_4 := signoff-b1-top own
 
 OWN_A := fourstate scan-shift-lane scan-shift-top targets-lane targets-top \
          shift-timing-lane shift-timing-top flat-timing spares-lane spares-top
 OWN_B1 := b1-fourstate b1-scan-shift b1-shift-timing b1-flat-timing b1-equiv-routed \
           spares-lane-b1 spares-top-b1 xor-lane xor-top
+# The top's LEF comparison and its views against flat timing read both
+# revisions' hand-off folders, so these are written first.
+OWN_C := c-fourstate c-scan-shift c-shift-timing c-flat-timing c-targets-lane c-targets-top \
+         spares-lane-c spares-top-c c-view-vs-flat c-equiv-routed lef-compare-lane \
+         handoff-a handoff-c lef-compare-top c-top-view-vs-flat
 
-.PHONY: signoff layouts own own-a own-b1 signoff-lane signoff-top \
+.PHONY: signoff layouts own own-a own-b1 own-c signoff-lane signoff-top signoff-c-lane signoff-c-top \
         b1-fourstate b1-scan-shift b1-shift-timing b1-flat-timing
 
 signoff:
@@ -85,24 +94,35 @@ signoff:
 layouts:
 	$(SIGNOFF_MAKE) $(SIGNOFF_LAYOUTS)
 
-# Both revisions' own checks one after the other, so that no two makes
+# The revisions' own checks one after the other, so that no two makes
 # build the same prerequisite at once
 own:
-	@status=0; $(SIGNOFF_MAKE) own-a || status=1; $(SIGNOFF_MAKE) own-b1 || status=1; exit $$status
+	@status=0; for revision in a b1 c; do $(SIGNOFF_MAKE) own-$$revision || status=1; done; exit $$status
 
-own-a own-b1:
+own_steps_own-a = $(OWN_A)
+own_steps_own-b1 = $(OWN_B1)
+own_steps_own-c = $(OWN_C)
+
+own-a own-b1 own-c:
 	@failed=""; \
-	for step in $(if $(filter own-a,$@),$(OWN_A),$(OWN_B1)); do \
+	for step in $(own_steps_$@); do \
 	  echo "== $$step"; \
 	  $(SIGNOFF_MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi
 
 signoff-lane: lane-final lane-views
-	signoff run signoff/mcf_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/mcf_lane
+	signoff run signoff/mcf_lane.toml -j $(SIGNOFF_LANE_JOBS) --out build/signoff/mcf_lane
 
 signoff-top: top-final
-	signoff run signoff/bahia_mcf.toml -j $(SIGNOFF_JOBS) --out build/signoff/bahia_mcf
+	signoff run signoff/bahia_mcf.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/bahia_mcf
+
+# Revision C takes B1's patched sources and the C bench (eco/c)
+signoff-c-lane: b1-rtl c-tree c-lane-views
+	signoff run signoff/mcf_lane_c.toml -j $(SIGNOFF_LANE_JOBS) --out build/signoff/mcf_lane_c
+
+signoff-c-top: b1-rtl c-tree c-top-final
+	signoff run signoff/bahia_mcf_c.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/bahia_mcf_c
 
 # The project's own checks on revision B1's layouts, in folders of their own.
 # The targets check judges the floorplan and the placement, which B1 takes

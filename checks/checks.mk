@@ -111,6 +111,7 @@ view-vs-flat: checks/view_vs_flat.tcl checks/flat_timing.tcl checks/view_vs_flat
 # port, with every port's delay at zero: flat, and the view in a wrapper with
 # the same ports. view_vs_flat.py judges the tables as for the lanes.
 TIMING_TOP_VIEWS ?= build/handoff/A/bahia_mcf
+TIMING_CLK_PERIOD ?= 889
 
 .PHONY: top-view-vs-flat
 top-view-vs-flat: checks/top_view_vs_flat.tcl checks/view_vs_flat.py checks/parasitics_once.tcl
@@ -122,7 +123,7 @@ top-view-vs-flat: checks/top_view_vs_flat.tcl checks/view_vs_flat.py checks/para
 	for corner in $(TIMING_CORNERS); do \
 	  for mode in flat view; do \
 	    TIMING_VIEW_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$(TIMING_OUT)/top_view_vs_flat/$${mode}_$$corner \
-	      TIMING_TOP_VIEWS=$(TIMING_TOP_VIEWS) \
+	      TIMING_TOP_VIEWS=$(TIMING_TOP_VIEWS) TIMING_CLK_PERIOD=$(TIMING_CLK_PERIOD) \
 	      TIMING_LANE_NETLIST=$(TIMING_LANE_NETLIST) TIMING_LANE_SPEF=$(TIMING_LANE_SPEF) \
 	      TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_TOP_SPEF=$(TIMING_TOP_SPEF) \
 	      sta -no_init -no_splash -threads $(TIMING_THREADS) -exit checks/top_view_vs_flat.tcl \
@@ -189,19 +190,134 @@ SPARE_B1_TOP_LANE_LEF ?= build/b1/mcf_lane/views/mcf_lane.lef
 
 # run_spares LEVEL DEF LEFS REPORT
 define run_spares
-	@mkdir -p $(HANDOFF_CHECKS)
+	@mkdir -p $(dir $(4))
 	python3 checks/spare_report.py $(2) --level $(1) $(addprefix --lef ,$(3)) \
-	  --min-share $(SPARE_MIN_SHARE) --max-distance $(SPARE_MAX_DISTANCE) --report $(HANDOFF_CHECKS)/$(4)
+	  --min-share $(SPARE_MIN_SHARE) --max-distance $(SPARE_MAX_DISTANCE) --report $(4)
 endef
 
 spares-lane: checks/spare_report.py
-	$(call run_spares,mcf_lane,$(SPARE_LANE_DEF),$(SPARE_CELL_LEFS) $(SPARE_SRAM_LEFS),spares_A_mcf_lane.rpt)
+	$(call run_spares,mcf_lane,$(SPARE_LANE_DEF),$(SPARE_CELL_LEFS) $(SPARE_SRAM_LEFS),$(HANDOFF_CHECKS)/spares_A_mcf_lane.rpt)
 
 spares-top: checks/spare_report.py
-	$(call run_spares,bahia_mcf,$(SPARE_TOP_DEF),$(SPARE_CELL_LEFS) $(SPARE_TOP_LANE_LEF),spares_A_bahia_mcf.rpt)
+	$(call run_spares,bahia_mcf,$(SPARE_TOP_DEF),$(SPARE_CELL_LEFS) $(SPARE_TOP_LANE_LEF),$(HANDOFF_CHECKS)/spares_A_bahia_mcf.rpt)
 
 spares-lane-b1: checks/spare_report.py
-	$(call run_spares,mcf_lane,$(SPARE_B1_LANE_DEF),$(SPARE_CELL_LEFS) $(SPARE_SRAM_LEFS),spares_B1_mcf_lane.rpt)
+	$(call run_spares,mcf_lane,$(SPARE_B1_LANE_DEF),$(SPARE_CELL_LEFS) $(SPARE_SRAM_LEFS),$(HANDOFF_CHECKS)/spares_B1_mcf_lane.rpt)
 
 spares-top-b1: checks/spare_report.py
-	$(call run_spares,bahia_mcf,$(SPARE_B1_TOP_DEF),$(SPARE_CELL_LEFS) $(SPARE_B1_TOP_LANE_LEF),spares_B1_bahia_mcf.rpt)
+	$(call run_spares,bahia_mcf,$(SPARE_B1_TOP_DEF),$(SPARE_CELL_LEFS) $(SPARE_B1_TOP_LANE_LEF),$(HANDOFF_CHECKS)/spares_B1_bahia_mcf.rpt)
+
+# Abstract views against revision A's
+# A later revision must drop into the chip floorplan made for A, so its LEF
+# must give the same size, pins, pin layers, pin shapes and supply pins. The
+# LEFs are taken as they stand, and a missing one fails.
+LEF_COMPARE_OUT := build/lef_compare
+LEF_LANE_REFERENCE ?= build/mcf_lane/views/mcf_lane.lef
+LEF_LANE_CANDIDATE ?= build/c/mcf_lane/views/mcf_lane.lef
+LEF_TOP_REFERENCE ?= build/handoff/A/bahia_mcf/bahia_mcf.lef
+LEF_TOP_CANDIDATE ?= build/handoff/C/bahia_mcf/bahia_mcf.lef
+
+.PHONY: lef-compare-lane lef-compare-top lef-compare-plant
+
+lef-compare-lane: checks/lef_compare.py
+	@mkdir -p $(LEF_COMPARE_OUT)
+	python3 checks/lef_compare.py $(LEF_LANE_REFERENCE) $(LEF_LANE_CANDIDATE) | tee $(LEF_COMPARE_OUT)/mcf_lane.log
+
+lef-compare-top: checks/lef_compare.py
+	@mkdir -p $(LEF_COMPARE_OUT)
+	python3 checks/lef_compare.py $(LEF_TOP_REFERENCE) $(LEF_TOP_CANDIDATE) | tee $(LEF_COMPARE_OUT)/bahia_mcf.log
+
+# Plants on copies of the lane's reference LEF. The comparison must report a
+# pin moved by four tracks along its edge (exit 1), and must refuse an
+# unknown statement in the macro and in a pin (exit 2).
+LEF_PLANT := $(LEF_COMPARE_OUT)/plant
+LEF_PLANT_PIN := board_lag[0]
+
+# lef_plant NAME EXIT EXPECTED_LINE
+define lef_plant
+	@status=0; python3 checks/lef_compare.py $(LEF_LANE_REFERENCE) $(LEF_PLANT)/$(1).lef > $(LEF_PLANT)/$(1).log || status=$$?; \
+	  if [ $$status -eq $(2) ] && grep -qF '$(3)' $(LEF_PLANT)/$(1).log; then \
+	    echo "plant $(1): refused as expected (exit $$status): $$(grep -F '$(3)' $(LEF_PLANT)/$(1).log | head -n 1)"; \
+	  else \
+	    cat $(LEF_PLANT)/$(1).log; echo "plant $(1): exit $$status without '$(3)', expected exit $(2)"; exit 1; \
+	  fi
+endef
+
+lef-compare-plant: checks/lef_compare.py
+	@test -f $(LEF_LANE_REFERENCE) || { echo "lef-compare-plant: no $(LEF_LANE_REFERENCE)"; exit 1; }
+	@mkdir -p $(LEF_PLANT)
+	awk -v pin='$(LEF_PLANT_PIN)' '$$0 == "  PIN " pin {inside = 1} \
+	  inside && $$1 == "RECT" {$$0 = sprintf("        RECT %.3f %s %.3f %s ;", $$2 + 0.192, $$3, $$4 + 0.192, $$5)} \
+	  $$0 == "  END " pin {inside = 0} {print}' $(LEF_LANE_REFERENCE) > $(LEF_PLANT)/moved.lef
+	awk '{print} $$1 == "SIZE" && !done {print "  FOO 1 ;"; done = 1}' $(LEF_LANE_REFERENCE) > $(LEF_PLANT)/macro_statement.lef
+	awk -v pin='$(LEF_PLANT_PIN)' '{print} $$0 == "  PIN " pin {print "    FOO 1 ;"}' $(LEF_LANE_REFERENCE) \
+	  > $(LEF_PLANT)/pin_statement.lef
+	@for plant in moved macro_statement pin_statement; do \
+	  if cmp -s $(LEF_LANE_REFERENCE) $(LEF_PLANT)/$$plant.lef; then echo "plant $$plant: the copy is unchanged"; exit 1; fi; \
+	done
+	$(call lef_plant,moved,1,PIN $(LEF_PLANT_PIN): only in the candidate)
+	$(call lef_plant,macro_statement,2,unknown statement FOO in MACRO)
+	$(call lef_plant,pin_statement,2,unknown statement FOO in PIN $(LEF_PLANT_PIN))
+
+# Revision C
+# The own checks on C's layouts, in folders of their own, with C's netlists,
+# constraints and views put in. The layouts and the synthesized top are taken
+# as they stand: nothing of C is rebuilt here.
+C_CHECK_MAKE := $(MAKE) --no-print-directory
+C_TOP_SHIFT_SDC := constraints/bahia_mcf_c_shift.sdc
+C_CLK_PERIOD_PS = $(shell sed -n 's/^set clk_period \([0-9.]*\)$$/\1/p' $(C_TOP_SDC))
+C_TOP_NETLIST := $(C)/bahia_mcf/synth/bahia_mcf.v
+
+C_TIMING = TIMING_OUT=build/checks_c \
+           TIMING_LANE_NETLIST=$(C_LANE_LAYOUT)/final.v TIMING_LANE_SPEF=$(C_LANE_LAYOUT)/final.spef \
+           TIMING_TOP_NETLIST=$(C_TOP_LAYOUT)/final.v TIMING_TOP_SPEF=$(C_TOP_LAYOUT)/final.spef \
+           TIMING_TOP_SHIFT_SDC=$(C_TOP_SHIFT_SDC) TIMING_TOP_FUNC_SDC=$(C_TOP_SDC) \
+           TIMING_LANE_VIEWS=$(C_LANE_VIEWS) TIMING_TOP_VIEWS=$(HANDOFF)/C/bahia_mcf TIMING_CLK_PERIOD=$(C_CLK_PERIOD_PS)
+
+C_TARGETS = TARGETS_OUT=build/targets_c TARGETS_UTILIZATION=report TARGETS_LANE_PLACEMENT= \
+            TARGETS_LANE_FLOORPLAN_DEF=$(C_LANE_LAYOUT)/1_floorplan.def TARGETS_LANE_DEF=$(C_LANE_LAYOUT)/2_place.def \
+            TARGETS_LANE_LEF=$(C_LANE_VIEWS)/mcf_lane.lef TARGETS_TOP_DEF=$(C_TOP_LAYOUT)/3_place.def
+
+.PHONY: c-fourstate c-scan-shift c-shift-timing c-flat-timing c-view-vs-flat c-top-view-vs-flat \
+        c-targets-lane c-targets-top spares-lane-c spares-top-c
+
+c-fourstate:
+	@for file in $(B1)/rtl.applied $(C_TOP_NETLIST); do \
+	  test -f $$file || { echo "c-fourstate: no $$file"; exit 1; }; \
+	done
+	$(C_CHECK_MAKE) -o $(B1)/rtl.applied -o $(C_TOP_NETLIST) fourstate FOURSTATE=build/fourstate_c \
+	  FOURSTATE_TOP_RTL="$(B1_TOP_RTL)" FOURSTATE_LANE_RTL="$(B1_LANE_RTL)" FOURSTATE_NETLIST=$(C_TOP_NETLIST) \
+	  FOURSTATE_CLK_PERIOD_PS=$(C_CLK_PERIOD_PS)
+
+c-scan-shift:
+	$(C_CHECK_MAKE) scan-shift SCAN_SHIFT=build/scan_shift_c SCAN_LAYOUTS=$(C)
+
+c-shift-timing:
+	$(C_CHECK_MAKE) shift-timing-lane shift-timing-top $(C_TIMING)
+
+c-flat-timing:
+	$(C_CHECK_MAKE) flat-timing $(C_TIMING)
+
+c-view-vs-flat:
+	$(C_CHECK_MAKE) view-vs-flat $(C_TIMING)
+
+c-top-view-vs-flat:
+	$(C_CHECK_MAKE) top-view-vs-flat $(C_TIMING)
+
+c-targets-lane:
+	$(C_CHECK_MAKE) targets-lane $(C_TARGETS)
+
+c-targets-top:
+	$(C_CHECK_MAKE) targets-top $(C_TARGETS)
+
+SPARE_C_LANE_DEF ?= $(C_LANE_LAYOUT)/final.def
+SPARE_C_TOP_DEF ?= $(C_TOP_LAYOUT)/final.def
+SPARE_C_TOP_LANE_LEF ?= $(C_LANE_VIEWS)/mcf_lane.lef
+
+spares-lane-c: checks/spare_report.py
+	$(call run_spares,mcf_lane,$(SPARE_C_LANE_DEF),$(SPARE_CELL_LEFS) $(SPARE_SRAM_LEFS),build/checks_c/spares_mcf_lane.rpt)
+
+spares-top-c: checks/spare_report.py
+	$(call run_spares,bahia_mcf,$(SPARE_C_TOP_DEF),$(SPARE_CELL_LEFS) $(SPARE_C_TOP_LANE_LEF),build/checks_c/spares_bahia_mcf.rpt)
+
+include checks/mutants.mk

@@ -1,5 +1,7 @@
 // Four-state run of bahia_mcf, which fails when a control output is unknown after reset
-module fourstate_tb;
+module fourstate_tb #(
+  parameter int CLK_PERIOD_PS = 889
+);
 
   timeunit 1ns;
   timeprecision 100fs;
@@ -41,7 +43,7 @@ module fourstate_tb;
     end
   end
 
-  always #0.4445 clk = ~clk;
+  always #(CLK_PERIOD_PS / 2000.0) clk = ~clk;
   always #5 pclk = ~pclk;
 
   bahia_mcf dut (

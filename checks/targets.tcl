@@ -23,7 +23,10 @@ if {$level ni {mcf_lane bahia_mcf}} {
 # floorplan utilization, as in the lane's own floorplan check.
 set lanes 8
 set srams_per_design 48
-set target_utilization 54.0
+set target_utilization [setting TARGETS_UTILIZATION]
+if {$target_utilization ne "report" && ![string is double -strict $target_utilization]} {
+  error "TARGETS_UTILIZATION is $target_utilization, expected a percentage or report"
+}
 set utilization_tolerance 0.5
 set utilization_growth 6.0
 set max_channel 12.0
@@ -38,7 +41,7 @@ set cells_tolerance 0.1
 # Results
 set failures 0
 proc report {status name value limit} {
-  if {$status ne "pass"} {
+  if {$status ni {pass info}} {
     incr ::failures
   }
   puts [format "%-4s  %-28s %-18s %s" $status $name $value $limit]
@@ -52,6 +55,16 @@ proc figure {name limit body} {
   }
   lassign $result passed value
   report [expr {$passed ? "pass" : "FAIL"}] $name $value $limit
+}
+
+# A figure that is shown without a limit
+proc reported {name body} {
+  if {[catch {uplevel 1 $body} result]} {
+    report FAIL $name "not computed" "reported ($result)"
+    return ""
+  }
+  report info $name [format "%.2f %%" $result] "reported, no target"
+  return $result
 }
 
 # Views
@@ -224,19 +237,34 @@ proc level_figures {block counts} {
 puts "targets of $level"
 
 if {$level eq "mcf_lane"} {
-  figure "utilization at floorplan" "$target_utilization +/- $utilization_tolerance %" {
-    set block [load_def [setting FLOORPLAN_DEF]]
-    set share [utilization_pct $block [census $block]]
-    list [expr {abs($share - $target_utilization) <= $utilization_tolerance}] [format "%.2f %%" $share]
+  # An outline taken from an earlier revision leaves the utilization to the
+  # cells. It is then reported, and placement is held to the same growth
+  # over it.
+  if {$target_utilization eq "report"} {
+    set floorplan_share [reported "utilization at floorplan" {
+      set block [load_def [setting FLOORPLAN_DEF]]
+      utilization_pct $block [census $block]
+    }]
+    set placed_limit [expr {$floorplan_share eq "" ? "" : [format %.2f [expr {$floorplan_share + $utilization_growth}]]}]
+  } else {
+    set placed_limit [expr {$target_utilization + $utilization_growth}]
+    figure "utilization at floorplan" "$target_utilization +/- $utilization_tolerance %" {
+      set block [load_def [setting FLOORPLAN_DEF]]
+      set share [utilization_pct $block [census $block]]
+      list [expr {abs($share - $target_utilization) <= $utilization_tolerance}] [format "%.2f %%" $share]
+    }
   }
 
   if {[catch {load_def [setting PLACED_DEF]} block]} {
     report FAIL "placed lane" "not read" $block
   } else {
     set counts [census $block]
-    figure "utilization as placed" "at most [expr {$target_utilization + $utilization_growth}] %" {
+    figure "utilization as placed" "at most [expr {$placed_limit eq "" ? "floorplan + $utilization_growth" : $placed_limit}] %" {
+      if {$placed_limit eq ""} {
+        error "no floorplan utilization"
+      }
       set share [utilization_pct $block $counts]
-      list [expr {$share <= $target_utilization + $utilization_growth}] [format "%.2f %%" $share]
+      list [expr {$share <= $placed_limit}] [format "%.2f %%" $share]
     }
     level_figures $block $counts
     figure "SRAMs" "[expr {$srams_per_design / $lanes}] a lane" {
@@ -304,6 +332,12 @@ if {$level eq "bahia_mcf"} {
     }
 
     level_figures $block $counts
+
+    if {$target_utilization eq "report"} {
+      reported "utilization as placed" {
+        utilization_pct $block $counts
+      }
+    }
 
     figure "cells as placed" "about $target_cells (+/- [expr {round(100 * $cells_tolerance)}] %)" {
       if {$lane_counts eq ""} {

@@ -107,7 +107,10 @@ if {$mode eq "flat"} {
 }
 
 # Constraints
-create_clock -name clk -period 889 [get_ports clk]
+# The common constraints bound the resets and crossings by the functional
+# period, which they read from clk_period.
+set clk_period [setting TIMING_CLK_PERIOD]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set common [file join $project_root constraints bahia_mcf_common.tcl]
 set channel [open $common]
