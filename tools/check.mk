@@ -83,16 +83,18 @@ fourstate: fourstate-rtl fourstate-netlist
 
 FOURSTATE_TOP_RTL ?= $(TOP_RTL)
 FOURSTATE_LANE_RTL ?= $(LANE_RTL)
+FOURSTATE_CLK_PERIOD_PS ?= 889
+FOURSTATE_BENCH := checks/fourstate_tb.sv -G CLK_PERIOD_PS=$(FOURSTATE_CLK_PERIOD_PS)
 
 fourstate-rtl: $(CELL_MODELS)/models.f
 	$(call run_poppy,fourstate_tb,$(FOURSTATE)/rtl.log,FOURSTATE PASS,\
-	  checks/fourstate_tb.sv $(FOURSTATE_TOP_RTL) $(MACRO_MODELS) -f $(CELL_MODELS)/models.f)
+	  $(FOURSTATE_BENCH) $(FOURSTATE_TOP_RTL) $(MACRO_MODELS) -f $(CELL_MODELS)/models.f)
 
 FOURSTATE_NETLIST ?= build/bahia_mcf/synth/bahia_mcf.v
 
 fourstate-netlist: $(FOURSTATE_NETLIST) $(CELL_MODELS)/models.f
 	$(call run_poppy,fourstate_tb,$(FOURSTATE)/netlist.log,FOURSTATE PASS,\
-	  checks/fourstate_tb.sv $(FOURSTATE_NETLIST) $(FOURSTATE_LANE_RTL) $(MACRO_MODELS) -f $(CELL_MODELS)/models.f)
+	  $(FOURSTATE_BENCH) $(FOURSTATE_NETLIST) $(FOURSTATE_LANE_RTL) $(MACRO_MODELS) -f $(CELL_MODELS)/models.f)
 
 # Scan shift through every chain
 # The script traces the chains in the netlist and writes a bench that shifts
@@ -134,21 +136,77 @@ scan-shift-top: $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST) $(CELL_MODELS)/models.f
 TARGETS_OUT := build/targets
 TARGETS_TOP_DEF ?= $(TOP_LAYOUT)/3_place.def
 TARGETS_LANE_DEF ?= $(LANE_LAYOUT)/2_place.def
+TARGETS_LANE_FLOORPLAN_DEF ?= $(LANE_LAYOUT)/1_floorplan.def
+TARGETS_LANE_LEF ?= $(LANE_VIEWS)/mcf_lane.lef
+TARGETS_LANE_PLACEMENT ?= $(LANE_LAYOUT)/2_place.odb
+
+# The utilization target in percent, or "report" where the outline is fixed
+# by an earlier revision and the utilization is whatever the cells give
+TARGETS_UTILIZATION ?= 54.0
 
 define run_targets
 	@mkdir -p $(TARGETS_OUT)
-	$(2) laypnr -threads 1 -no_splash -exit checks/targets.tcl > $(1) 2>&1 && status=0 || status=$$?; \
-	  grep -E '^(pass|FAIL|targets| {6})' $(1) || tail -n 20 $(1); exit $$status
+	$(2) TARGETS_UTILIZATION=$(TARGETS_UTILIZATION) laypnr -threads 1 -no_splash -exit checks/targets.tcl \
+	  > $(1) 2>&1 && status=0 || status=$$?; \
+	  grep -E '^(pass|FAIL|info|targets| {6})' $(1) || tail -n 20 $(1); exit $$status
 endef
 
-targets-lane: $(LANE_LAYOUT)/2_place.odb checks/targets.tcl
+targets-lane: $(TARGETS_LANE_PLACEMENT) checks/targets.tcl
 	$(call run_targets,$(TARGETS_OUT)/mcf_lane.log,TARGETS_LEVEL=mcf_lane \
-	  FLOORPLAN_DEF=$(LANE_LAYOUT)/1_floorplan.def PLACED_DEF=$(TARGETS_LANE_DEF))
+	  FLOORPLAN_DEF=$(TARGETS_LANE_FLOORPLAN_DEF) PLACED_DEF=$(TARGETS_LANE_DEF))
 
 # The top is judged on whatever layout is there, and nothing is rebuilt for it.
 targets-top: checks/targets.tcl
 	$(call run_targets,$(TARGETS_OUT)/bahia_mcf.log,TARGETS_LEVEL=bahia_mcf \
-	  LANE_LEF=$(LANE_VIEWS)/mcf_lane.lef LANE_DEF=$(TARGETS_LANE_DEF) PLACED_DEF=$(TARGETS_TOP_DEF))
+	  LANE_LEF=$(TARGETS_LANE_LEF) LANE_DEF=$(TARGETS_LANE_DEF) PLACED_DEF=$(TARGETS_TOP_DEF))
+
+# Equivalence of revision C's routed netlists with B1's RTL
+# As for B1's routed netlists (eco.mk), with C's own synthesis stages as
+# hints, since C is synthesized afresh. The netlists are taken as they stand.
+C_EQ ?= build/c/equivalence
+C_EQ_THREADS ?= $(CHECK_THREADS)
+C_EQ_BUDGET_S ?= 900
+C_ROUTED_NETLIST_mcf_lane ?= build/c/mcf_lane/layout/final.v
+C_ROUTED_NETLIST_bahia_mcf ?= build/c/bahia_mcf/layout/final.v
+C_EQ_STAGES_mcf_lane ?= build/c/mcf_lane/synth/stages
+C_EQ_STAGES_bahia_mcf ?= build/c/bahia_mcf/synth/stages
+
+# c_routed_equivalence TOP RTL_FILES REF_OPTIONS CLOCKS GOLDEN_X EXTRA_LINE
+define c_routed_equivalence
+	@for file in $(C_ROUTED_NETLIST_$(1)) $(C_EQ_STAGES_$(1)) $(B1)/rtl.applied; do \
+	  test -e $$file || { echo "C equivalence of $(1): no $$file"; exit 1; }; \
+	done
+	rm -rf $(C_EQ)/$(1) && mkdir -p $(C_EQ)/$(1)/in
+	gatesyn ref --top $(1) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out $(3) \
+	  --findings $(C_EQ)/$(1)/in/findings.txt -o $(C_EQ)/$(1)/in/ref.v $(2) \
+	  > $(C_EQ)/$(1)/ref.log 2>&1 || { tail -n 20 $(C_EQ)/$(1)/ref.log; exit 1; }
+	grep -v -E '^ *(FILLER|TAPCELL)[A-Za-z0-9_]* [A-Za-z0-9_]+ \(\);' $(C_ROUTED_NETLIST_$(1)) \
+	  | sed -e '/^module $(1) (/,/);/{/^ *scan_out,$$/d}' -e 's/^ output \(\[[0-9]*:0\]\) scan_out;$$/ wire \1 scan_out;/' \
+	  > $(C_EQ)/$(1)/in/net.v
+	@if grep -Eq '^ *(output .*)?scan_out[,;)]' $(C_EQ)/$(1)/in/net.v; then \
+	  echo "scan_out is still a port of $(C_EQ)/$(1)/in/net.v"; exit 1; fi
+	cp -r $(C_EQ_STAGES_$(1)) $(C_EQ)/$(1)/in/stages
+	sed -e "s|'mcf_lane'|'$(1)'|" -e "s|^clock: .*|clock: [$(4)]|" -e "s|^golden_x: .*|golden_x: $(5)|" \
+	  -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))|" \
+	  -e 's|@THREADS@|$(C_EQ_THREADS)|' -e 's|@BUDGET@|$(C_EQ_BUDGET_S)|' tools/eqcheck_lane.yaml > $(C_EQ)/$(1)/job.yaml
+	$(if $(6),echo '$(6)' >> $(C_EQ)/$(1)/job.yaml)
+	cd $$(realpath $(C_EQ)/$(1)) && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; \
+	  grep -h 'Verdict' run.log || tail -n 20 run.log; \
+	  if [ $$status -ne 0 ]; then echo "C routed equivalence of $(1): exit $$status, see $(C_EQ)/$(1)/run.log"; exit 1; fi; }
+	touch $(C_EQ)/$(1)/passed
+endef
+
+.PHONY: c-equiv-routed c-equiv-routed-lane c-equiv-routed-top
+
+c-equiv-routed: c-equiv-routed-lane c-equiv-routed-top
+
+c-equiv-routed-lane: tools/eqcheck_lane.yaml
+	$(call c_routed_equivalence,mcf_lane,$(B1_LANE_RTL),,'clk',free)
+
+# The lanes are compared at their pins. The top has clk and pclk, so the
+# pulse guard is off and the crossings stay unchecked, as for B1's top.
+c-equiv-routed-top: tools/eqcheck_lane.yaml
+	$(call c_routed_equivalence,bahia_mcf,$(B1_TOP_RTL),--blackbox mcf_lane,'clk'$(comma) 'pclk',dont_care,control_rule: off)
 
 # CI
 # Each step runs only if the ones before it passed. Coverage and mutants
@@ -197,3 +255,5 @@ ci-early-lane: $(LANE_LAYOUT)/2_place.odb
 
 ci-early-top: build/bahia_mcf/synth/bahia_mcf.v
 	signoff run signoff/bahia_mcf.toml -j $(CHECK_THREADS) --early build/bahia_mcf/synth/bahia_mcf.v --out $(CI_OUT)/bahia_mcf.early
+
+include tools/mutant_proofs.mk

@@ -230,10 +230,12 @@ $(B1_EQ_ROUTED)/bahia_mcf/passed: $(B1_ROUTED_NETLIST_bahia_mcf) $(B1)/rtl.appli
 # eco/b1/sim.mk) and the dry run's netlists as their synthesized ones. They
 # do not record, as A's targets do not: the B1 rows are in runs/signoff.csv,
 # and a run whose figures move is recorded by a separate run with --record.
+# The top's run has a phase of make signoff to itself beside the own checks.
 B1_SIGNOFF_THREADS ?= 4
+B1_TOP_SIGNOFF_THREADS ?= 8
 
 signoff-b1-lane: b1-rtl b1-tree b1-dry-run-lane b1-lane-eco b1-views
 	signoff run signoff/mcf_lane_b1.toml -j $(B1_SIGNOFF_THREADS) --out $(B1)/signoff/mcf_lane
 
 signoff-b1-top: b1-rtl b1-tree b1-dry-run-top b1-top-eco
-	signoff run signoff/bahia_mcf_b1.toml -j $(B1_SIGNOFF_THREADS) --out $(B1)/signoff/bahia_mcf
+	signoff run signoff/bahia_mcf_b1.toml -j $(B1_TOP_SIGNOFF_THREADS) --out $(B1)/signoff/bahia_mcf

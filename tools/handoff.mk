@@ -1,12 +1,13 @@
-# Hand-off views of both levels for revisions A and B1, and the top's own LEF
-# and Liberty, included by the top Makefile
+# Hand-off views of both levels for revisions A, B1 and C, and the top's own
+# LEF and Liberty, included by the top Makefile
 
 HANDOFF := build/handoff
 HANDOFF_PNR_THREADS ?= 4
-HANDOFF_REVISIONS := A B1
+HANDOFF_REVISIONS := A B1 C
 
 # Where each revision's layouts and views stand. The B1 files are made by the
-# revision's own rules.
+# revision's own rules. C's are built by its own make targets (rev_c.mk) and
+# taken as they stand.
 HANDOFF_LAYOUT_A_mcf_lane := build/mcf_lane/layout
 HANDOFF_VIEWS_A_mcf_lane := build/mcf_lane/views
 HANDOFF_LAYOUT_A_bahia_mcf := build/bahia_mcf/layout
@@ -15,6 +16,20 @@ HANDOFF_LAYOUT_B1_mcf_lane := build/b1/mcf_lane/layout
 HANDOFF_VIEWS_B1_mcf_lane := build/b1/mcf_lane/views
 HANDOFF_LAYOUT_B1_bahia_mcf := build/b1/bahia_mcf/layout
 HANDOFF_VIEWS_B1_bahia_mcf := build/b1/bahia_mcf/views
+HANDOFF_LAYOUT_C_mcf_lane := $(C_LANE_LAYOUT)
+HANDOFF_VIEWS_C_mcf_lane := $(C_LANE_VIEWS)
+HANDOFF_LAYOUT_C_bahia_mcf := $(C_TOP_LAYOUT)
+HANDOFF_VIEWS_C_bahia_mcf := $(C)/bahia_mcf/views
+
+# Functional constraints of each revision's top views, and the constraint
+# files handed off with each level. C's constraints read A's, which go along
+# with them.
+HANDOFF_TOP_SDC_A := constraints/bahia_mcf_func.sdc
+HANDOFF_TOP_SDC_B1 := constraints/bahia_mcf_func.sdc
+HANDOFF_TOP_SDC_C := $(C_TOP_SDC)
+HANDOFF_CONSTRAINTS_C_mcf_lane := mcf_lane_c_func.sdc mcf_lane_func.sdc mcf_lane_shift.sdc mcf_lane_common.tcl
+HANDOFF_CONSTRAINTS_C_bahia_mcf := bahia_mcf_c_func.sdc bahia_mcf_c_shift.sdc bahia_mcf_func.sdc bahia_mcf_shift.sdc \
+                                   bahia_mcf_common.tcl
 
 HANDOFF_CORNERS := slow typical fast
 
@@ -23,6 +38,8 @@ HANDOFF_CORNERS := slow typical fast
 # for before that stage has run.
 $(HANDOFF_LAYOUT_A_mcf_lane)/final.spef: $(HANDOFF_LAYOUT_A_mcf_lane)/final.odb
 $(HANDOFF_LAYOUT_A_bahia_mcf)/final.spef: $(HANDOFF_LAYOUT_A_bahia_mcf)/final.odb
+$(HANDOFF_LAYOUT_C_mcf_lane)/final.spef: $(HANDOFF_LAYOUT_C_mcf_lane)/final.odb
+$(HANDOFF_LAYOUT_C_bahia_mcf)/final.spef: $(HANDOFF_LAYOUT_C_bahia_mcf)/final.odb
 
 # Top views
 # One laypnr session for each corner, since with several corners loaded every
@@ -32,12 +49,12 @@ TOP_VIEW_SCRIPTS := flow/bahia_mcf/views.tcl flow/bahia_mcf/config.tcl flow/bahi
                     flow/common/platform.tcl flow/common/checks.tcl \
                     constraints/bahia_mcf_func.sdc constraints/bahia_mcf_common.tcl
 
-# run_top_view VIEWS LAYOUT LANE_VIEWS CORNER WRITE_LEF
+# run_top_view VIEWS LAYOUT LANE_VIEWS CORNER WRITE_LEF SDC
 define run_top_view
 	@mkdir -p $(1)
 	NUM_CORES=$(HANDOFF_PNR_THREADS) RESULTS_DIR=$(abspath $(2)) REPORTS_DIR=$(abspath $(1))/reports \
 	  LANE_VIEWS=$(abspath $(3)) ADDITIONAL_LEFS=$(abspath $(3))/mcf_lane.lef \
-	  SDC_FILE=$(abspath constraints/bahia_mcf_func.sdc) VIEWS_DIR=$(abspath $(1)) CORNERS=$(4) VIEWS_LEF=$(5) \
+	  SDC_FILE=$(abspath $(6)) VIEWS_DIR=$(abspath $(1)) CORNERS=$(4) VIEWS_LEF=$(5) \
 	  laypnr -threads $(HANDOFF_PNR_THREADS) -no_splash -exit flow/bahia_mcf/views.tcl \
 	  > $(1)/$(4).log 2>&1 || { tail -n 30 $(1)/$(4).log; exit 1; }
 endef
@@ -46,23 +63,26 @@ endef
 define top_views
 $(HANDOFF_VIEWS_$(1)_bahia_mcf)/bahia_mcf_slow.lib $(HANDOFF_VIEWS_$(1)_bahia_mcf)/bahia_mcf.lef &: \
     $(HANDOFF_LAYOUT_$(1)_bahia_mcf)/final.odb $(HANDOFF_LAYOUT_$(1)_bahia_mcf)/final.spef \
-    $(HANDOFF_VIEWS_$(1)_mcf_lane)/mcf_lane.lef $(HANDOFF_VIEWS_$(1)_mcf_lane)/mcf_lane_slow.lib $(TOP_VIEW_SCRIPTS)
-	$$(call run_top_view,$(HANDOFF_VIEWS_$(1)_bahia_mcf),$(HANDOFF_LAYOUT_$(1)_bahia_mcf),$(HANDOFF_VIEWS_$(1)_mcf_lane),slow,1)
+    $(HANDOFF_VIEWS_$(1)_mcf_lane)/mcf_lane.lef $(HANDOFF_VIEWS_$(1)_mcf_lane)/mcf_lane_slow.lib $(TOP_VIEW_SCRIPTS) \
+    $(HANDOFF_TOP_SDC_$(1))
+	$$(call run_top_view,$(HANDOFF_VIEWS_$(1)_bahia_mcf),$(HANDOFF_LAYOUT_$(1)_bahia_mcf),$(HANDOFF_VIEWS_$(1)_mcf_lane),slow,1,$(HANDOFF_TOP_SDC_$(1)))
 
 $(foreach corner,typical fast,
 $(HANDOFF_VIEWS_$(1)_bahia_mcf)/bahia_mcf_$(corner).lib: \
     $(HANDOFF_LAYOUT_$(1)_bahia_mcf)/final.odb $(HANDOFF_LAYOUT_$(1)_bahia_mcf)/final.spef \
-    $(HANDOFF_VIEWS_$(1)_mcf_lane)/mcf_lane.lef $(HANDOFF_VIEWS_$(1)_mcf_lane)/mcf_lane_$(corner).lib $(TOP_VIEW_SCRIPTS)
-	$$(call run_top_view,$(HANDOFF_VIEWS_$(1)_bahia_mcf),$(HANDOFF_LAYOUT_$(1)_bahia_mcf),$(HANDOFF_VIEWS_$(1)_mcf_lane),$(corner),0)
+    $(HANDOFF_VIEWS_$(1)_mcf_lane)/mcf_lane.lef $(HANDOFF_VIEWS_$(1)_mcf_lane)/mcf_lane_$(corner).lib $(TOP_VIEW_SCRIPTS) \
+    $(HANDOFF_TOP_SDC_$(1))
+	$$(call run_top_view,$(HANDOFF_VIEWS_$(1)_bahia_mcf),$(HANDOFF_LAYOUT_$(1)_bahia_mcf),$(HANDOFF_VIEWS_$(1)_mcf_lane),$(corner),0,$(HANDOFF_TOP_SDC_$(1)))
 )
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call top_views,$(revision))))
 
-.PHONY: top-views top-views-b1
+.PHONY: top-views top-views-b1 top-views-c
 
 top-views: $(addprefix $(HANDOFF_VIEWS_A_bahia_mcf)/,bahia_mcf.lef $(foreach corner,$(HANDOFF_CORNERS),bahia_mcf_$(corner).lib))
 top-views-b1: $(addprefix $(HANDOFF_VIEWS_B1_bahia_mcf)/,bahia_mcf.lef $(foreach corner,$(HANDOFF_CORNERS),bahia_mcf_$(corner).lib))
+top-views-c: $(addprefix $(HANDOFF_VIEWS_C_bahia_mcf)/,bahia_mcf.lef $(foreach corner,$(HANDOFF_CORNERS),bahia_mcf_$(corner).lib))
 
 # Hand-off folders
 # Each file is a copy of its source under the level's name, and the manifest
@@ -75,9 +95,7 @@ handoff_sources = \
   $(2).spef:$(HANDOFF_LAYOUT_$(1)_$(2))/final.spef \
   $(2).lef:$(HANDOFF_VIEWS_$(1)_$(2))/$(2).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib:$(HANDOFF_VIEWS_$(1)_$(2))/$(2)_$(corner).lib) \
-  $(2)_func.sdc:constraints/$(2)_func.sdc \
-  $(2)_shift.sdc:constraints/$(2)_shift.sdc \
-  $(2)_common.tcl:constraints/$(2)_common.tcl
+  $(foreach file,$(or $(HANDOFF_CONSTRAINTS_$(1)_$(2)),$(2)_func.sdc $(2)_shift.sdc $(2)_common.tcl),$(file):constraints/$(file))
 
 define handoff_copy
 $(1): $(2)
@@ -103,8 +121,9 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,mcf_lane bahia_mcf,$(eval $(call handoff_level,$(revision),$(level)))))
 
-.PHONY: handoff handoff-a handoff-b1
+.PHONY: handoff handoff-a handoff-b1 handoff-c
 
-handoff: handoff-a handoff-b1
+handoff: handoff-a handoff-b1 handoff-c
 handoff-a: $(HANDOFF)/A/mcf_lane/MANIFEST $(HANDOFF)/A/bahia_mcf/MANIFEST
 handoff-b1: $(HANDOFF)/B1/mcf_lane/MANIFEST $(HANDOFF)/B1/bahia_mcf/MANIFEST
+handoff-c: $(HANDOFF)/C/mcf_lane/MANIFEST $(HANDOFF)/C/bahia_mcf/MANIFEST
