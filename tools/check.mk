@@ -213,7 +213,8 @@ c-equiv-routed-top: tools/eqcheck_lane.yaml
 # run on the frozen RTL with the bench.
 CI_OUT := build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := signoff-lane signoff-top lane-place lane-check eqcheck-lane early-lane early-top
+CI_STEPS := signoff-lane signoff-top lane-place lane-check eqcheck-lane early-lane early-top \
+            c-lane-place early-c-lane early-c-top
 CI_MAKE := $(MAKE) --no-print-directory CHECK_THREADS=$(CHECK_THREADS) SYNTH_THREADS=$(CHECK_THREADS) \
            LANE_PNR_THREADS=$(CHECK_THREADS) TOP_PNR_THREADS=$(CHECK_THREADS)
 
@@ -255,5 +256,16 @@ ci-early-lane: $(LANE_LAYOUT)/2_place.odb
 
 ci-early-top: build/bahia_mcf/synth/bahia_mcf.v
 	signoff run signoff/bahia_mcf.toml -j $(CHECK_THREADS) --early build/bahia_mcf/synth/bahia_mcf.v --out $(CI_OUT)/bahia_mcf.early
+
+# Revision C: the lane through global placement on A's outline, and the
+# early sign-off of both levels. CI builds no lane views, so C's top is
+# synthesized with the lane as a black box.
+ci-c-lane-place: c-lane-place
+
+ci-early-c-lane: c-lane-place
+	signoff run signoff/mcf_lane_c.toml -j $(CHECK_THREADS) --early $(C_LANE_LAYOUT)/2_place.def --out $(CI_OUT)/mcf_lane_c.early
+
+ci-early-c-top: build/c/bahia_mcf/synth/bahia_mcf.v
+	signoff run signoff/bahia_mcf_c.toml -j $(CHECK_THREADS) --early $(C)/bahia_mcf/synth/bahia_mcf.v --out $(CI_OUT)/bahia_mcf_c.early
 
 include tools/mutant_proofs.mk
