@@ -18,7 +18,7 @@ Deliverables
 ------------
 
 ``make handoff`` writes one folder for each revision and level,
-``build/handoff/{A,B1}/{mcf_lane,bahia_mcf}/``, and a ``MANIFEST`` in each
+``build/handoff/{A,B1,C}/{mcf_lane,bahia_mcf}/``, and a ``MANIFEST`` in each
 that lists every file with its checksum, its source and the commit.
 
 .. list-table::
@@ -334,6 +334,42 @@ supplies and constraints are those of A.
        and 95 at the top, leaving 4.10% (spare reports in handoff_1)
    * - timing views
      - B1's own, written the same way, since the changed paths differ
+
+Revision C
+----------
+
+Revision C is the 1.23 GHz grade of the block, with B1's function at every
+port (Interface). It drops into the place that A and B1 take: its outline,
+pin names, layers and positions and its supply pins are A's at both levels,
+which a comparison of C's LEF views with A's confirms (run record
+c_own_checks_1), and its grid and bump feed points are A's
+(``signoff/bahia_mcf_power.toml``). ``make handoff`` writes its views to
+``build/handoff/C``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - C against A
+   * - ``clk``
+     - 813 ps in func, 10 ns in shift; ``pclk`` 10 ns as before
+   * - port budgets
+     - the same outside delays (samples 360 ps; ups, dns and cap 440 ps; APB
+       4 ns), so the chip's side of every port needs no change
+   * - scan ports
+     - 40% of the period, 326 ps at 813 ps
+   * - resets and crossings
+     - bounded to one clk period, 813 ps
+   * - converter streams
+     - 153.6 MS/s, about one slot in 1,015 without a sample; never more than
+       one sample a slot
+   * - power
+     - a lane 69.45 mW on the workload, an upper bound (see Power)
+   * - timing views
+     - C's own; the lanes' views stand up to 9.21 ps optimistic against flat
+       timing on eight scan pins at SS, so flat timing is the reference for
+       the scan links into lane 0 and out of lane 7
 
 Estimates
 ---------

@@ -8,7 +8,9 @@ says ``pclk``.
 
 Revision B1 differs from revision A in two places, the saturator's low clamp
 and the history of a stream that misses samples. Both revisions are given
-wherever they differ.
+wherever they differ. Revision C has B1's function at every port and
+register, with ``clk`` at 813 ps in place of 889 ps. Wherever this page says
+B1, it holds for C too.
 
 Numbers
 -------
@@ -47,7 +49,7 @@ Top ports
    * - ``clk``
      - in
      - south
-     - core clock, 889 ps
+     - core clock, 889 ps (A, B1) or 813 ps (C)
    * - ``rst_n``
      - in
      - south
@@ -113,6 +115,14 @@ cycle ``8s`` has no sample ``s``.
 
 A board locks to its converter streams, so two boards fed by one converter
 interface run the same slot phase after any reset of either one.
+
+A slot lasts 8 cycles, so a lane takes at most 140.6 MS/s at 889 ps and
+153.75 MS/s at 813 ps. Revision C runs from a 153.6 MS/s converter stream,
+slower than its slots, so about one slot in 1,015 has no valid sample. Such
+a gap slot is a stream with no sample ``s`` as above, and in B1 and C it
+leaves every delay as it was. The streams must never deliver faster than one
+sample a slot, because a second valid in a slot falls on another phase, is
+ignored and sets ``STATUS.PHASE_ERR``.
 
 Output ``o`` of slot ``s`` is
 
@@ -283,8 +293,8 @@ flags and the tap banks live in the clk domain and are reset by ``rst_n``.
      - RO
      - [15:0] slot number of the newest slot
 
-``ID`` has no revision field, and the B1 change leaves it as it is, so
-software cannot tell the two revisions apart by reading it.
+``ID`` has no revision field, and neither B1 nor C changes it, so software
+cannot tell the revisions apart by reading it.
 
 .. list-table:: Lane registers, lane K at 0x4000 + 0x100 * K
    :header-rows: 1

@@ -197,3 +197,18 @@ and the B1 figures stay well above the top's own worst slack. Most of the
 loss is the spare INVx1 driving the 35 um from the old gate to the first
 inverter of the chain: 91 to 97 ps with 170 to 183 ps of slew at SS, where
 A's AO21x2 took 50 ps.
+
+Spares in revision C
+--------------------
+
+Revision C is laid out afresh with B1's changes in its RTL, so it uses no
+spare cell. The same spare step places its groups after global placement,
+with the extra groups beside ``history_advance`` in the lane and beside the
+``dns_bit0`` nets at the top, which C keeps as named nets, so a later
+metal-only change of C has the same reach as B1's had on A. On C's routed
+layouts (run record c_own_checks_1) the free spares make up 2.73% of the
+lane's cell area with every point within 11.73 um of a group, and 3.98% of
+the top's own cell area within 26.13 um. C keeps no bit-0 reserve for spare
+gates, since B1's OR is already in its saturator, and bit 0 of I and Q has
++127.5 ps and +146.0 ps of setup slack at SS with that OR (run record
+c_layout_1).

@@ -1,0 +1,74 @@
+The project's own checks on revision C
+======================================
+
+Each own check that runs on A and B1 was set up for revision C with C's
+netlists, parasitics, constraints and views put in (``make own-c``, targets
+in checks/checks.mk and tools/check.mk), and run on the layouts of run
+record c_layout_1 with at most four threads. Checks with a figure of A
+written in now take it from a variable with A's value as default (the clk
+period of the four-state bench and of the top's view comparison, the
+utilization target). The same targets with A's defaults were run on A's
+layouts and gave A's recorded figures again (four-state 782 and 66 checks,
+floorplan utilization 54.01%, flat setup +25.80 ps at SS, top views against
+flat within +0.30 and -1.87 ps at SS), so nothing changed for A.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision C
+   * - four-state (``c-fourstate``)
+     - PASS, 799 clk and 62 pclk checks
+   * - scan shift, lane and top (``c-scan-shift``)
+     - SCAN PASS, 517 and 6,897 bits
+   * - targets, lane (``c-targets-lane``)
+     - all met; utilization 54.46% at the floorplan (reported), 56.41% as
+       placed (at most 60.46%), SLVT 3.4%, spares 2.92%, 11.18 um
+   * - targets, top (``c-targets-top``)
+     - all met; 145,775 cells as placed, aspect 2.194, channels 10.21 um,
+       SLVT 0.0%, spares 4.87%, 25.68 um, 48 SRAMs
+   * - shift timing, lane and top (``c-shift-timing``)
+     - PASS at SS and FF; top setup +155.05 ps (SS) and +488.62 ps (FF)
+   * - flat timing (``c-flat-timing``)
+     - PASS; setup +29.64 ps and hold +10.93 ps at SS, hold +5.11 ps at FF,
+       clk edge at 813 ps
+   * - spares, lane and top (``spares-lane-c``, ``spares-top-c``)
+     - PASS; 2.73% and 11.73 um, 3.98% and 26.13 um
+   * - routed netlists against C's RTL (``c-equiv-routed``)
+     - lane and top ``Verdict: EQUIVALENT`` (exit 0)
+   * - LEF against A's, lane (``lef-compare-lane``)
+     - PASS: 125.442 x 98.28 um, 294 pins, 382 shapes on M5
+   * - LEF against A's, top (``lef-compare-top``)
+     - PASS: 542.592 x 247.32 um, 984 pins, 1,232 shapes on M4, M5, M7, M9
+   * - the top's own views against flat timing (``c-top-view-vs-flat``)
+     - PASS at SS and FF
+   * - the lanes' views against flat timing (``c-view-vs-flat``)
+     - FAIL at SS on eight scan pins; FF see below
+
+The LEF comparison (checks/lef_compare.py) was seen to fail on planted
+input: ``make lef-compare-plant`` moves pin ``board_lag[0]`` in a copy of
+A's lane LEF (exit 1, ``only in the candidate: M5 RECT 55.68 98.196 55.704
+98.28``) and adds an unknown statement to the macro and to a pin (exit 2),
+and passes only because all three are refused.
+
+The miss
+--------
+
+.. code-block:: text
+
+   FAIL out of u_lane7/scan_out[3] (setup): views 125.18, flat 116.33
+   FAIL into u_lane0/scan_in[0] (hold): views 175.21, flat 166.00
+   view_vs_flat: 8 failures, limit 8.0 ps
+
+The lanes' views stand up to 9.21 ps more optimistic than flat timing on the
+scan links out of lane 7 and into lane 0, where the bar is the 8 ps of hold
+uncertainty. A's views are the most optimistic on the same pins (6.11 ps and
+3.51 ps, run record view_vs_flat_1), so the comparison itself behaves as
+before, and the slacks there are over 100 ps. The cause of the extra 3 to
+6 ps in C was not traced. One candidate, not tested, is the larger clock
+pin slew of C's top (78.2 ps at SS against A's 45.3 ps, the flow's figures),
+which the port-register delay buffers raise. The miss stands in
+signoff/pending.
