@@ -650,3 +650,11 @@ Still open
 - Mutants 91 and 97 are not proved. Both are argued equivalent above, and
   ``make mutant-proofs`` fails until a proof closes.
 - ``make mutant-eqcheck`` was checked only with ``make -n``.
+
+The entry now stands in signoff/mcf_lane.toml. With it, ``signoff run
+signoff/mcf_lane.toml --only bench,gatesim,coverage,mutants -j 3`` (run on a
+copy of the configuration that equals the committed one) passed all four
+checks: bench 12 of 12 items, gatesim 18 of 18 (the new bench on the
+synthesized and routed netlists included), coverage, and mutants with lane
+mutant 97 the only survivor. The B1 and C lane configurations do not list it
+yet, since the bench was not run on B1's sources.
