@@ -108,3 +108,48 @@ without ``--record`` before it had passed every check but ``record``, since
 runs/signoff.csv had no row for the new configuration. The top's timing
 checks alone (``--only slack,clocks,electrical,sdc,constrained,exceptions``)
 passed on the second layout with setup +28.5 ps and hold +7.1 ps.
+
+The whole sign-off of the top then ran on the second layout, with
+``--record`` and 8 cores, from 16:40 to 17:58, after the lane's:
+
+.. code-block:: text
+
+   SIGNOFF PASS bahia_mcf_c: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mcf_lane_c``
+     - ``bahia_mcf_c``
+   * - setup and hold slack, worst mode and corner
+     - +32.8 ps, +9.4 ps
+     - +28.5 ps, +7.1 ps
+   * - static drop, VDD and VSS (at most 0.5% and 2.5%)
+     - 0.226%, 0.208%
+     - 2.430%, 2.319%
+   * - power on the workload
+     - 69.45 mW
+     - 582.07 mW with the lanes
+   * - clock skew and port skew
+     - 22.9 ps, 6.0 ps
+     - 93.2 ps, 22.2 ps
+   * - mutants, all and control
+     - 96.7%, 95%
+     - 96.7%, 90%
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 99.7%, 99.5%
+   * - sample rate, workload and converter_rate
+     - 153.752, 153.600 MS/s
+     - 153.752, 153.600 MS/s
+
+The top's drop of 2.43% at C's power on A's grid is what the plan expected
+(about 2.42%), inside the 2.5% with 0.07 points to spare, so the grid was
+left as it is. It was analysed by the sign-off on the routed layout, not
+before routing: the grid is laid at the floorplan and the layout took about
+15 minutes from floorplan to GDS, so no run before routing was made. The
+top's run peaked at 19.4 GB of memory (the sum over its processes, sampled
+every 20 s), and its DRC deck took 73 minutes of the 78. Its mutants draw
+left 25 (a lane's ``flag_tag_error`` stuck at 0, a mutant that A's draw of
+the top did not contain), 91 and 96.
