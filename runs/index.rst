@@ -229,3 +229,83 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0
      - 3,459
      - signoff_clean_3
+   * - revision C synthesized and placed at 813 ps on A's floorplan, both levels
+     - 36ad41b
+     - placement; no RTL change needed
+     - lane +27.3, top +35.8
+     - 0
+     - lane +19.5, top +20.5 (ideal clock)
+     - -
+     - -
+     - lane 2,441, top 2,790
+     - c_trial_1
+   * - revision C top, first layout
+     - 36ad41b
+     - global route after the tree; stopped at the -10 ps guard
+     - -13.3
+     - -41.7
+     - +7.4
+     - -
+     - -
+     - 3,336
+     - c_layout_1
+   * - revision C lane to GDS and sign-off
+     - 36ad41b, d157eaa
+     - sign-off PASS (mcf_lane_c)
+     - +32.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,604
+     - c_layout_1
+   * - revision C top with the port-register clock step, to GDS and sign-off
+     - bdac1b8
+     - sign-off PASS (bahia_mcf_c)
+     - +28.5
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 3,548
+     - c_layout_1
+   * - revision A and B1 layouts rebuilt with the flow changes for C
+     - d157eaa
+     - final GDS and netlists byte-identical to 55f35d6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c_flow_identity_1
+   * - revision A lane sign-off again, power split
+     - d157eaa
+     - sign-off PASS (mcf_lane), 63.39 mW of which 31.23 mW SRAM models
+     - +34.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 2,576
+     - power_split_1
+   * - own checks on revision C
+     - 647775a
+     - all pass but the lanes' views against flat timing (1.2 ps over the bar at SS)
+     - -
+     - -
+     - +5.1 (flat, FF)
+     - -
+     - -
+     - -
+     - c_own_checks_1
+   * - surviving mutants: lane bench, proofs
+     - 48da91d
+     - lane 27 killed; 91 and 97 not proved (no verdict); 96 documented
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - verification_holes

@@ -31,6 +31,23 @@ bahia_mcf_b1,setup_slack_ns,0.029573
 bahia_mcf_b1,synth_cells,9897
 bahia_mcf_b1,timed_endpoints,19208
 bahia_mcf_b1,wire_length_um,649437
+bahia_mcf_c,bench_converter_msps,153.6
+bahia_mcf_c,bench_msps,153.752
+bahia_mcf_c,bench_traffic_end_ns,28578
+bahia_mcf_c,bench_traffic_start_ns,18822
+bahia_mcf_c,cell_area_um2,3547.94
+bahia_mcf_c,core_area_um2,132492
+bahia_mcf_c,die_area_um2,134194
+bahia_mcf_c,excepted_endpoints,360
+bahia_mcf_c,exceptions,8
+bahia_mcf_c,hold_slack_ns,0.007122
+bahia_mcf_c,max_delays_ns,0.813
+bahia_mcf_c,period_ns,0.813
+bahia_mcf_c,power_mw,582.067
+bahia_mcf_c,setup_slack_ns,0.028529
+bahia_mcf_c,synth_cells,9842
+bahia_mcf_c,timed_endpoints,19208
+bahia_mcf_c,wire_length_um,648476
 mcf_lane,bench_msps,140.607
 mcf_lane,bench_traffic_end_ns,31969.4
 mcf_lane,bench_traffic_start_ns,21301.4
