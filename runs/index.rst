@@ -280,7 +280,7 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - -
      - c_flow_identity_1
    * - revision A lane sign-off again, power split
-     - d157eaa
+     - bdac1b8
      - sign-off PASS (mcf_lane), 63.39 mW of which 31.23 mW SRAM models
      - +34.0
      - 0
