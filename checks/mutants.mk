@@ -42,7 +42,7 @@ mutant-bench-kill:
 	rm -rf $(MUTANT_OUT)/lane_27
 	mkdir -p $(MUTANT_OUT)/lane_27
 	cp -r rtl $(MUTANT_OUT)/lane_27/rtl
-	patch -s -p1 -d $(MUTANT_OUT)/lane_27 < tests/mutants/lane_27.patch
+	patch -s -p1 -d $(MUTANT_OUT)/lane_27 < tests/cases/mutants/lane_27.patch
 	$(call lane_bench,$(MUTANT_OUT)/lane_27/rtl,$(MUTANT_OUT)/lane_27/bench)
 	@log=$(MUTANT_OUT)/lane_27/bench/run.log; \
 	if grep -q "^BENCH FAIL" $$log; then \
@@ -54,12 +54,12 @@ mutant-bench-kill:
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
 $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
-	checks/mutant_proof/prove.sh $(MUTANT_PROOF_TOP_$*) tests/mutants/$*.patch $(MUTANT_OUT)/proofs/$* $(MUTANT_PROOF_BUDGET_S)
+	checks/mutant_proof/prove.sh $(MUTANT_PROOF_TOP_$*) tests/cases/mutants/$*.patch $(MUTANT_OUT)/proofs/$* $(MUTANT_PROOF_BUDGET_S)
 
 # Exit 1 is a shown difference; a pass or no verdict fails the target.
 mutant-proof-planted:
 	@status=0; \
-	checks/mutant_proof/prove.sh bahia_mcf tests/mutants/$(MUTANT_PLANTED).patch $(MUTANT_OUT)/proofs/$(MUTANT_PLANTED) \
+	checks/mutant_proof/prove.sh bahia_mcf tests/cases/mutants/$(MUTANT_PLANTED).patch $(MUTANT_OUT)/proofs/$(MUTANT_PLANTED) \
 	  $(MUTANT_PROOF_BUDGET_S) || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "$(MUTANT_PLANTED): the proof fails on the planted change, as it must"; \
 	else echo "$(MUTANT_PLANTED): exit $$status, the proof did not show the planted change"; exit 1; fi

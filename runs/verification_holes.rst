@@ -370,7 +370,7 @@ mutants under the same numbers.
      - all 29 of 30, control 19 of 20
      - 27, 97
 
-Each survivor was turned into a patch of the RTL in tests/mutants, which
+Each survivor was turned into a patch of the RTL in tests/cases/mutants, which
 ``checks/mutants.mk`` applies to a copy under its output folder. A patch
 changes the module, so all eight lanes carry the change where the sign-off
 draw of the top names a single lane. For the proofs this is the harder case,
