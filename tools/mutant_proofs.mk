@@ -2,7 +2,7 @@
 
 MUTANT_EQ_OUT ?= build/mutants/eqcheck
 MUTANT_EQ_BUDGET_S ?= 900
-MUTANT_EQ_PATCH ?= tests/mutants/top_91.patch
+MUTANT_EQ_PATCH ?= tests/cases/mutants/top_91.patch
 
 .PHONY: mutant-eqcheck
 
