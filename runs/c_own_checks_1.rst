@@ -66,9 +66,57 @@ The miss
 The lanes' views stand up to 9.21 ps more optimistic than flat timing on the
 scan links out of lane 7 and into lane 0, where the bar is the 8 ps of hold
 uncertainty. A's views are the most optimistic on the same pins (6.11 ps and
-3.51 ps, run record view_vs_flat_1), so the comparison itself behaves as
-before, and the slacks there are over 100 ps. The cause of the extra 3 to
-6 ps in C was not traced. One candidate, not tested, is the larger clock
-pin slew of C's top (78.2 ps at SS against A's 45.3 ps, the flow's figures),
-which the port-register delay buffers raise. The miss stands in
-signoff/pending.
+3.51 ps, run record view_vs_flat_1).
+
+Both failing paths run between a lane and a port of the top: from
+``u_lane7/scan_out[3]`` to the top's ``scan_out[3]``, and from the top's
+``scan_in[0]`` to ``u_lane0/scan_in[0]``. Two sessions like those of the
+check (flat and views at SS, with the paths reported in full) show where the
+difference lies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Session
+     - Port delay counts from
+     - Its clock arrival
+     - Data arrival
+     - Slack
+   * - ``u_lane7/scan_out[3]`` to ``scan_out[3]``, setup
+     - flat
+     - ``u_lane0/g_mac[3].u_mac.coefficient[18]``
+     - 682.93 ps
+     - 1,026.59 ps
+     - +116.33 ps
+   * - the same
+     - views
+     - ``u_crossbar.lane_in_sum[2]``
+     - 692.56 ps
+     - 1,027.38 ps
+     - +125.18 ps
+   * - ``scan_in[0]`` to ``u_lane0/scan_in[0]``, hold
+     - flat
+     - (input delay at 599.02 ps)
+     - \-
+     - \-
+     - +166.00 ps
+   * - the same
+     - views
+     - (input delay at 608.48 ps)
+     - \-
+     - \-
+     - +175.21 ps
+
+The port budgets count from the register whose clock arrives nearest the
+mean. In the flat session that mean takes in the lanes' 20,000 registers,
+and in the views session only the top's own, so the two sessions put the
+port delays 9.6 ps (setup) and 9.5 ps (hold) apart. The lane's own part of
+the path agrees within 0.8 ps. So the check's miss comes from the port
+reference of its two sessions and not from the lanes' views, and it reaches
+only pins whose worst path ends or starts at a port of the top. In A the
+same two means stood about 6 ps apart. The check's flat session should count
+the port delays from the same reference as its views session; until that is
+changed and run, the miss stands in signoff/pending. The FF half of the
+check is run separately (run record c_own_checks_1 gives its result when it
+has one).
