@@ -367,9 +367,9 @@ c_own_checks_1), and its grid and bump feed points are A's
    * - power
      - a lane 69.45 mW on the workload, an upper bound (see Power)
    * - timing views
-     - C's own; the lanes' views stand up to 9.21 ps optimistic against flat
-       timing on eight scan pins at SS, so flat timing is the reference for
-       the scan links into lane 0 and out of lane 7
+     - C's own; on the paths through the lanes' pins they agree with flat
+       timing within 0.8 ps where traced, and the comparison's open item is
+       in its port reference (run record c_own_checks_1)
 
 Estimates
 ---------
