@@ -79,20 +79,22 @@ view-vs-flat: checks/view_vs_flat.tcl checks/flat_timing.tcl checks/view_vs_flat
 	  test -f $$file || { echo "view-vs-flat: no $$file"; exit 1; }; \
 	done
 	@mkdir -p $(TIMING_OUT)/view_vs_flat
-	@pids=""; \
-	for corner in $(TIMING_CORNERS); do \
-	  for mode in flat views; do \
+	@status=0; \
+	for mode in views flat; do \
+	  pids=""; \
+	  for corner in $(TIMING_CORNERS); do \
+	    rm -f $(TIMING_OUT)/view_vs_flat/$${mode}_$$corner/lane_pins.tsv; \
 	    TIMING_VIEW_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$(TIMING_OUT)/view_vs_flat/$${mode}_$$corner \
 	      TIMING_SDC=$(TIMING_TOP_FUNC_SDC) TIMING_LANE_VIEWS=$(TIMING_LANE_VIEWS) \
 	      TIMING_LANE_NETLIST=$(TIMING_LANE_NETLIST) TIMING_LANE_SPEF=$(TIMING_LANE_SPEF) \
 	      TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_TOP_SPEF=$(TIMING_TOP_SPEF) \
+	      TIMING_PORT_REFERENCE=$$(if [ $$mode = flat ]; then echo $(TIMING_OUT)/view_vs_flat/views_$$corner/port_reference.txt; fi) \
 	      sta -no_init -no_splash -threads $(TIMING_THREADS) -exit checks/view_vs_flat.tcl \
 	      > $(TIMING_OUT)/view_vs_flat/$${mode}_$$corner.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
-	status=0; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
 	for corner in $(TIMING_CORNERS); do \
 	  for mode in flat views; do \
 	    log=$(TIMING_OUT)/view_vs_flat/$${mode}_$$corner.log; \

@@ -15,6 +15,40 @@
 
 set mode $::env(TIMING_VIEW_MODE)
 if {$mode eq "flat"} {
+  # Port reference
+  # Port delays count from the register nearest the mean clock arrival. The
+  # flat mean takes in the lanes' registers and the views' mean does not, so
+  # on revision C the two sessions put the port delays 9.5 ps apart. The
+  # flat session therefore reads a copy of the constraints in which clk's
+  # port delays count from the pin that the views session chose
+  # (TIMING_PORT_REFERENCE, written by that session).
+  if {[info exists ::env(TIMING_PORT_REFERENCE)] && $::env(TIMING_PORT_REFERENCE) ne ""} {
+    set channel [open $::env(TIMING_PORT_REFERENCE)]
+    set reference_pin [string trim [read $channel]]
+    close $channel
+    if {$reference_pin eq ""} {
+      error "no reference pin in $::env(TIMING_PORT_REFERENCE)"
+    }
+    set sdc_copy [file join $::env(TIMING_OUT) constraints]
+    file mkdir $sdc_copy
+    set replaced 0
+    set sdc_dir [file dirname $::env(TIMING_SDC)]
+    foreach source [lsort [glob [file join $sdc_dir bahia_mcf*.sdc] [file join $sdc_dir bahia_mcf*.tcl]]] {
+      set channel [open $source]
+      set text [read $channel]
+      close $channel
+      incr replaced [regsub -all {\[at_mean_arrival clk\]} $text \
+        "\[list -clock clk -reference_pin \[get_pins {$reference_pin}\]\]" text]
+      set channel [open [file join $sdc_copy [file tail $source]] w]
+      puts -nonewline $channel $text
+      close $channel
+    }
+    if {$replaced == 0} {
+      error "no port reference of clk found in the constraints of $sdc_dir"
+    }
+    set ::env(TIMING_SDC) [file join $sdc_copy [file tail $::env(TIMING_SDC)]]
+    puts "port reference: clk's port delays count from $reference_pin ($replaced places)"
+  }
   source [file join [file dirname [info script]] flat_timing.tcl]
 } elseif {$mode eq "views"} {
   set project_root [file normalize [file join [file dirname [info script]] ..]]
@@ -58,6 +92,12 @@ if {$mode eq "flat"} {
   # Arrivals asked for by the constraints keep each net's reduced model, as
   # in flat_timing.tcl, so the parasitics are read again.
   read_spef $::env(TIMING_TOP_SPEF)
+
+  # The pin that clk's port delays count from, for the flat session
+  set reference [lindex [at_mean_arrival clk] end]
+  set channel [open [file join $out port_reference.txt] w]
+  puts $channel [get_full_name $reference]
+  close $channel
   set lane_inputs {}
   set lane_outputs {}
   foreach lane $lanes {
