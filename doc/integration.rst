@@ -367,9 +367,9 @@ c_own_checks_1), and its grid and bump feed points are A's
    * - power
      - a lane 69.45 mW on the workload, an upper bound (see Power)
    * - timing views
-     - C's own; on the paths through the lanes' pins they agree with flat
-       timing within 0.8 ps where traced, and the comparison's open item is
-       in its port reference (run record c_own_checks_1)
+     - C's own; timed through them, the top is at most 1.58 ps more
+       optimistic than flat timing at any lane pin at SS and FF (run record
+       c_own_checks_1)
 
 Estimates
 ---------

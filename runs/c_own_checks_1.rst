@@ -46,7 +46,8 @@ Results
    * - the top's own views against flat timing (``c-top-view-vs-flat``)
      - PASS at SS and FF
    * - the lanes' views against flat timing (``c-view-vs-flat``)
-     - FAIL at SS on eight scan pins; FF see below
+     - FAIL at SS on eight scan pins; PASS at SS and FF once both sessions
+       count the port delays from one reference (below)
 
 The LEF comparison (checks/lef_compare.py) was seen to fail on planted
 input: ``make lef-compare-plant`` moves pin ``board_lag[0]`` in a copy of
@@ -115,8 +116,51 @@ port delays 9.6 ps (setup) and 9.5 ps (hold) apart. The lane's own part of
 the path agrees within 0.8 ps. So the check's miss comes from the port
 reference of its two sessions and not from the lanes' views, and it reaches
 only pins whose worst path ends or starts at a port of the top. In A the
-same two means stood about 6 ps apart. The check's flat session should count
-the port delays from the same reference as its views session; until that is
-changed and run, the miss stands in signoff/pending. The FF half of the
-check is run separately (run record c_own_checks_1 gives its result when it
-has one).
+same two means stood about 6 ps apart. 
+Fix: the views session now writes the pin that clk's port delays count from
+(``port_reference.txt``), the make target runs the views sessions first, and
+the flat session reads a copy of the constraints in which ``[at_mean_arrival
+clk]`` is replaced by that pin. The flat check must still pass there, and it
+did at both corners (setup +29.64 ps and hold +20.39 ps at SS). The views'
+reference was ``u_crossbar.lane_in_sum[2]`` at SS and
+``u_capture_pass.stage1[79]`` at FF. ``make c-view-vs-flat TIMING_THREADS=3``
+then gave, as views minus flat in ps over the 2,328 lane pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Mean
+     - Most optimistic
+     - Most pessimistic
+   * - SS
+     - setup
+     - -1.36 (into), -2.56 (out of)
+     - +0.32, -0.22
+     - -7.87
+   * - SS
+     - hold
+     - -4.00, -4.87
+     - +1.58 (``u_lane1/cfg_in_done``)
+     - -15.93
+   * - FF
+     - setup
+     - -0.23, -0.48
+     - +1.47 (``u_lane2/cfg_in_addr[0]``)
+     - -3.34
+   * - FF
+     - hold
+     - -2.07, -2.60
+     - +0.65
+     - -9.42
+
+.. code-block:: text
+
+   view_vs_flat: no timed lane pin's view is over 8.0 ps more optimistic than flat
+
+So no view is more than 1.58 ps optimistic at either corner, and the bar
+keeps its 8 ps. The comparison script was seen to fail on planted tables
+before (run record view_vs_flat_1), and the run above without the common
+reference failed on the real tables. The flat session stops if the views
+session wrote no pin or if the constraints name no clk reference to replace.

@@ -291,7 +291,7 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - power_split_1
    * - own checks on revision C
      - 647775a
-     - all pass but the lanes' views against flat timing (1.2 ps over the bar at SS)
+     - all pass; the views against flat timing after both sessions take one port reference (first run 1.2 ps over the bar at SS)
      - -
      - -
      - +5.1 (flat, FF)
