@@ -204,7 +204,11 @@ setup; at SS at most 6.11 ps for setup and 3.51 ps for hold, and the views
 are pessimistic by up to 15.8 ps of hold on the config ring. Timing the top
 through the lane views is therefore never more optimistic than flat timing
 by more than the 8 ps hold uncertainty. B1's lane views gave the same
-summary figures within 0.11 ps.
+summary figures within 0.11 ps. The 6.11 ps were on scan paths to the top's
+ports, whose delays the flat session counted from another register than the
+views session. With one reference in both, A's views stand at most 1.85 ps
+optimistic at SS and 0.92 ps at FF, and C's at most 1.58 ps and 1.47 ps
+(run record c_own_checks_1).
 
 The top's own views (``bahia_mcf_slow.lib``, ``bahia_mcf_fast.lib``) were set
 against flat timing port by port, with zero port delays (run record

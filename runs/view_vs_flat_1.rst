@@ -149,3 +149,16 @@ What this does not cover
   it measures the views, not the extraction.
 - The SRAMs' arcs are typical views at every corner in both sessions, so
   this comparison cannot show an error in them.
+
+Port reference of the two sessions
+----------------------------------
+
+The flat session counts the top's port delays from the register nearest the
+mean of every register, the lanes' included, and the views session from the
+one nearest the mean of the top's own. On revision C that moved the port
+delays 9.5 ps apart and failed the check on eight scan pins (run record
+c_own_checks_1). The flat session now takes the views session's register.
+Run again so on A's layouts (``make view-vs-flat TIMING_THREADS=3``), both
+corners pass: at SS no view is more than +1.85 ps optimistic
+(``u_lane2/scan_in[3]``, hold; the +6.11 ps above was the port reference),
+and at FF at most +0.92 ps, as before.
