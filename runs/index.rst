@@ -309,3 +309,13 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - -
      - -
      - verification_holes
+   * - lanes' views against flat timing with one port reference, A and C
+     - a9bc5e7
+     - PASS at SS and FF; at most +1.85 ps (A) and +1.58 ps (C) optimistic
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c_own_checks_1, view_vs_flat_1
