@@ -656,5 +656,8 @@ signoff/mcf_lane.toml --only bench,gatesim,coverage,mutants -j 3`` (run on a
 copy of the configuration that equals the committed one) passed all four
 checks: bench 12 of 12 items, gatesim 18 of 18 (the new bench on the
 synthesized and routed netlists included), coverage, and mutants with lane
-mutant 97 the only survivor. The B1 and C lane configurations do not list it
-yet, since the bench was not run on B1's sources.
+mutant 97 the only survivor. The same entry then went into the B1 and C lane configurations, after
+``--only bench,gatesim,coverage,mutants -j 4`` on copies equal to the
+committed files passed there too: bench 14 of 14 (B1) and 15 of 15 (C),
+gatesim 22 of 22 and 24 of 24, coverage, and mutants with 97 the only
+survivor of each lane's draw, where 27 had survived before.

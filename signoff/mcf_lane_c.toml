@@ -65,5 +65,12 @@ scheme = "static"
 from = ["lane_id"]
 reason = "the top ties the lane number to a constant at every instance, so it never changes"
 
+# Tap accesses held while the MACs still read the shadow bank, which the
+# top never sends, so only a bench of the lane alone reaches them
+[[extra_bench]]
+top = "mcf_lane_tb"
+files = ["model/mcf_model_pkg.sv", "tests/mcf_lane_tb.sv"]
+plusargs = ["+seed=1"]
+
 [power]
 workload = "test=workload"
