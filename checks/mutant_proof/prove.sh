@@ -1,6 +1,16 @@
 #!/usr/bin/env bash
 # Equivalence of a patched copy of the RTL with the RTL, by Yosys and SBY
-# usage: prove.sh TOP PATCH OUT_DIR [SECONDS] [SEARCH_DEPTH]
+# usage: prove.sh TOP PATCH OUT_DIR [SECONDS] [SEARCH_DEPTH] [LEMMA_PATCH]
+# LEMMA_PATCH, if given, is a lemma that lemma.sh has proved on the RTL. It is
+# added to the RTL side only and its assertions become assumptions, which
+# constrain nothing that the RTL can do, since the lemma holds in every state
+# that the RTL reaches. The proof is then one induction step: every
+# flip-flop is cut into its current and next state, paired by name between
+# the two sides (or with the lemma's copy that a LEMMA_PATCH .map file
+# names), and from the same state and inputs, with the lemma holding, both
+# sides must give the same outputs and the same next state. Both start from
+# the same zeros, so the two then never part. Constant x bits that the front
+# end leaves in mux trees are set to 0 on both sides alike.
 set -euo pipefail
 
 top=$1
@@ -8,19 +18,25 @@ patch_file=$(realpath "$2")
 out=$3
 budget=${4:-1200}
 depth=${5:-12}
+lemma_patch=${6:+$(realpath "$6")}
 here=$(dirname "$(realpath "$0")")
 root=$(realpath "$here/../..")
+# PROOF_RTL names another RTL tree, such as B1's (revision C's) patched copy
+rtl_root=$(realpath "${PROOF_RTL:-$root/rtl}")
 
 rm -rf "$out"
 mkdir -p "$out/gold" "$out/gate"
 out=$(realpath "$out")
 
-cp -r "$root/rtl" "$out/gold/rtl"
-cp -r "$root/rtl" "$out/gate/rtl"
+cp -r "$rtl_root" "$out/gold/rtl"
+cp -r "$rtl_root" "$out/gate/rtl"
 patch -s -p1 -d "$out/gate" < "$patch_file"
 if diff -rq "$out/gold/rtl" "$out/gate/rtl" > /dev/null; then
   echo "prove: $patch_file changes nothing"
   exit 1
+fi
+if [ -n "$lemma_patch" ]; then
+  patch -s -p1 -d "$out/gold" < "$lemma_patch"
 fi
 
 # Sources, with the bridge replaced by its stand-in
@@ -35,11 +51,18 @@ sources() {
 
 # Each side flat, with the cut modules as ports and scan_en held at 0
 for side in gold gate; do
+  assertions="--ignore-assertions"
+  lower=""
+  if [ -n "$lemma_patch" ] && [ $side = gold ]; then
+    assertions=""
+    lower="chformal -lower; chformal -assert2assume"
+  fi
   cat > "$out/$side/read.ys" <<EOF
 read_verilog -lib $here/boxes.v
-read_slang --top $top --single-unit --ignore-timing --ignore-assertions $(sources "$out/$side/rtl" | tr '\n' ' ')
+read_slang --top $top --single-unit --ignore-timing $assertions $(sources "$out/$side/rtl" | tr '\n' ' ')
 hierarchy -top $top
 proc
+$lower
 opt_expr
 opt_clean
 dffunmap
@@ -94,6 +117,53 @@ if [ -f search/FAIL ]; then
   exit 1
 fi
 grep -E 'DONE' search.log | tail -n 1 || true
+
+if [ -n "$lemma_patch" ]; then
+  maps=()
+  map_file=${lemma_patch%.patch}.map
+  if [ -f "$map_file" ]; then
+    while read -r line; do
+      [ -n "$line" ] && [ "${line#\#}" = "$line" ] && maps+=(--map "$line")
+    done < "$map_file"
+  fi
+  for side in gold gate; do
+    yosys -q -l "$out/$side/plain.log" -p "read_json $out/$side/ungated.json; hierarchy -top $top; async2sync; dffunmap; opt_clean; write_json $out/$side/plain.json" > /dev/null
+  done
+  python3 "$here/cut_state.py" --top "$top" "${maps[@]}" "$out/gold/plain.json" "$out/gate/plain.json" \
+    "$out/gold/cut.json" "$out/gate/cut.json" | tee "$out/cut.log"
+  cat > "$out/step.ys" <<EOF
+read_json $out/gold/cut.json
+rename $top gold
+read_json $out/gate/cut.json
+rename $top gate
+miter -equiv -flatten -make_assert gold gate step
+hierarchy -top step
+select -assert-min 1 t:\$assume
+opt -fast
+setundef -zero
+techmap
+opt -fast
+simplemap
+aigmap
+opt_clean
+stat
+write_aiger -I -B $out/step.aig
+EOF
+  yosys -q -l "$out/step.log" -s "$out/step.ys" > /dev/null
+  status=0
+  timeout "$budget" yosys-abc -c "read_aiger $out/step.aig; print_stats; fold; strash; iprove -v" > "$out/step_abc.log" 2>&1 || status=$?
+  grep -E 'constraint|SATISFIABLE|UNDECIDED' "$out/step_abc.log" | tail -n 3 || true
+  if [ $status -eq 0 ] && grep -q '^UNSATISFIABLE' "$out/step_abc.log"; then
+    echo "prove: $top with $(basename "$patch_file") equals the RTL under $(basename "$lemma_patch")"
+    exit 0
+  fi
+  if [ $status -eq 0 ] && grep -q '^SATISFIABLE' "$out/step_abc.log"; then
+    echo "prove: the induction step fails for $top with $(basename "$patch_file") under $(basename "$lemma_patch"), see $out/step_abc.log"
+    exit 2
+  fi
+  echo "prove: no verdict for $top with $(basename "$patch_file") under $(basename "$lemma_patch") (exit $status), see $out/step_abc.log"
+  exit 2
+fi
 
 # Signal correspondence first, then property-directed reachability
 cat > "$out/proof.sby" <<EOF
