@@ -309,6 +309,16 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - -
      - -
      - verification_holes
+   * - surviving mutants 91 and 97: lemmas and induction step
+     - a5b1d13
+     - lemmas hold (PDR) and both mutants equal the RTL under them, on A's and B1's RTL; 96 survives
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - verification_holes
    * - lanes' views against flat timing with one port reference, A and C
      - a9bc5e7
      - PASS at SS and FF; at most +1.85 ps (A) and +1.58 ps (C) optimistic

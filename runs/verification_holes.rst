@@ -648,7 +648,8 @@ Still open
   as described. The stand-in's rule (no access while one is in progress) is
   read from the bridge's RTL, not proved.
 - Mutants 91 and 97 are not proved. Both are argued equivalent above, and
-  ``make mutant-proofs`` fails until a proof closes.
+  ``make mutant-proofs`` fails until a proof closes. (Both were proved
+  later, in the section on lemmas below.)
 - ``make mutant-eqcheck`` was checked only with ``make -n``.
 
 The entry now stands in signoff/mcf_lane.toml. With it, ``signoff run
@@ -703,3 +704,183 @@ run. An extra bench does not count at a release, where C's own bench alone
 gives 96.7% of all mutants with 25 surviving, inside the bar of 26 in 30.
 The lane configurations were left as they are, since a lane's sign-off
 judges lane 0 alone.
+
+Mutants 91 and 97: lemmas of the RTL, then equivalence runs
+-----------------------------------------------------------
+
+The two proofs above had to find an invariant of the whole top by
+themselves and gave no verdict. Each is now split in two. A lemma states
+what the earlier argument rests on, as assertions added to a copy of the
+RTL (checks/mutant_proof/lemmas), and ``checks/mutant_proof/lemma.sh``
+proves it on that copy alone: Yosys reads it through the slang front end
+with the same cuts as the proofs (SRAMs as ports, clock gates as enables,
+the bridge stand-in, ``scan_en`` at 0), and SBY runs ABC's ``pdr`` from a
+start of zeros with every input free, the reset included. Only a proof
+passes. The equivalence run then assumes the lemma on the RTL's side.
+
+Lemma of mutant 97 (``lane_97.patch``): in every lane, ``written`` at the
+read index with bit 2 at 0 equals ``written`` at the read index. It says
+nothing of the entries' contents, so it also covers an entry whose bank bit
+is left over from before a reset. This is exactly the function that the
+mutant changes, so wherever the lemma holds, the mutant's ``entry_bank``
+loads the same value as the RTL's.
+
+Lemma of mutant 91 (``top_91.patch``): in every cycle in which a lane's
+config node reads ``config_read_data`` (``read_pending`` at 1), the mutant's
+select equals the tap store's ``config_bank_read``. The mutant's select is a
+copy register in the lane with the mutant's update (load ``config_bank``
+when no access issues). On its own this lemma gave no verdict in 3000 s
+(``top_91_alone.patch``, the form first tried). It is asserted together with
+the invariant that the argument above uses, which makes it inductive:
+
+- the bridge stand-in is busy exactly while the registers are not idle;
+- the registers' tap kind goes with bit 11 of their ring address;
+- a swap pulse comes only while the 24-slot drain runs;
+- at most one of the 19 ring stages holds a request (the registers' ring
+  output, each lane's input and output registers, the relay and the return
+  register);
+- a request in the ring means that the registers are in their RING state,
+  or that the lane holding it is in the first cycle of its reset;
+- every request in the ring carries the registers' ring address bit 11;
+- in RING with a tap access, no swap waits and none is on its way in the
+  swap pulse register or any lane's ``swap_request``;
+- a lane that holds a tap access and has no read pending has the mutant's
+  select equal to the shadow bank (``~bank``).
+
+``make mutant-lemmas MUTANT_OUT=build/h_mut2`` (and ``mutant-lemmas-b1`` on
+B1's RTL, which is revision C's) proved both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lemma
+     - RTL
+     - Result
+     - Time
+   * - top_91 (with its invariant)
+     - A
+     - holds
+     - 21 s
+   * - top_91 (with its invariant)
+     - B1 and C
+     - holds
+     - 23 s
+   * - lane_97
+     - A
+     - holds, all eight lanes
+     - 955 s
+   * - lane_97
+     - B1 and C
+     - holds, all eight lanes
+     - 971 s
+
+Each lemma was seen to fail where it should not hold.
+``make mutant-lemma-planted`` applies a change to the RTL first and passes
+only when the lemma fails:
+
+.. code-block:: text
+
+   top_91 with no_drain.patch (SWAP.PENDING without its 24-slot drain)
+     failed assertion ... bahia_mcf.sv:767 step 36
+     top_91: fails on the RTL with no_drain.patch, as it must
+   top_91_alone with no_drain.patch
+     failed assertion ... mcf_lane.sv:328 step 40
+     top_91_alone: fails on the RTL with no_drain.patch, as it must
+   lane_97 with double_lag.patch (the board lag counted twice, up to 33 slots)
+     failed assertion ... mcf_slot_table.sv:93 step 7
+     lane_97: fails on the RTL with double_lag.patch, as it must
+
+Without the drain the invariant breaks first (a tap access enters the ring
+with a swap on its way). The lemma alone then fails too: in its trace lane 0
+issues a tap read in the cycle after its bank changed, and the mutant's
+select still holds the bank from before. So the drain is what keeps mutant
+91 from the ports.
+
+The equivalence runs
+~~~~~~~~~~~~~~~~~~~~
+
+``prove.sh`` now takes the lemma as a sixth argument. The lemma goes into
+the RTL's side only, where its assertions become assumptions. After the
+bounded search (ABC's ``bmc3``, at most 900 s), every flip-flop of both
+sides is cut into its current state (an input) and its next state (an
+output), paired by name (``checks/mutant_proof/cut_state.py``); for mutant
+91, the mutant's ``config_bank_read`` is paired with the lemma's copy of it
+(``top_91.map``). The miter of the two cut designs then asks one question:
+from the same state and inputs, with the lemma holding, do both sides give
+the same outputs and the same next state? ABC's ``iprove`` answers it. If
+so, the two designs, which start from the same zeros, never part, because
+the lemma holds in every state that the RTL reaches. Constant x bits that
+the front end leaves in mux trees (400 a side) are set to 0 on both sides
+alike. A failed step proves nothing and fails the target; only the search
+claims a difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Flip-flop pairs
+     - Result
+   * - ``make mutant-proof-lane_97``
+     - A
+     - 1,510
+     - no difference to depth 8 in the search; the step holds (UNSATISFIABLE
+       in 0.06 s); ``equals the RTL under lane_97.patch``
+   * - ``make mutant-proof-lane_97-b1``
+     - B1 and C
+     - 1,510
+     - the same, 0.05 s
+   * - ``make mutant-proof-top_91``
+     - A
+     - 1,510, 8 of them mapped
+     - the same, 2.14 s; ``equals the RTL under top_91.patch``
+   * - ``make mutant-proof-top_91-b1``
+     - B1 and C
+     - 1,510, 8 mapped
+     - the same, 1.65 s
+
+Nine flip-flops of the RTL's side have no partner and are left free there:
+the eight RTL selects that the mapping replaces, and lane 7's
+``cfg_out_addr``, which nothing but the lemma reads, so the mutant's side
+loses it in optimization.
+
+The step was seen to fail. With the lemma's assumptions removed, the step of
+lane_97 is SATISFIABLE (build/lemma/t97, by hand), so the lemma is what
+closes it. ``make mutant-proof-planted`` also runs top mutant 96, which does
+change the outputs, under lemma lane_97 and passes only when the proof shows
+the difference:
+
+.. code-block:: text
+
+   make mutant-proof-planted MUTANT_OUT=build/h_mut2
+     planted_bank_read: failed assertion ... at step 8
+     planted_bank_read: the proof fails on the planted change, as it must
+     top_96 under lane_97.patch: failed assertion ... at step 7
+     top_96: the proof under lane_97.patch shows the difference, as it must
+
+What this settles and what it does not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 91 and 97 are proved equal to the RTL, on A's RTL and on B1's
+(revision C's), within the proofs' model: both sides start from zeros with
+every input free, the reset included; ``scan_en`` is held at 0; the SRAMs are
+cut out with their read data shared; every clock gate is the enable of its
+flip-flops; the APB bridge is the stand-in, whose rule (no access while one
+is in progress) is read from the bridge's RTL, not proved; constant x bits
+are 0 on both sides. A start from zeros is not a power-up state: flip-flops
+without a reset start unknown in silicon, and the proofs cover the states
+reached from zeros, resets included, not every state. The lemma of mutant 97
+holds whatever the slot table's entries hold.
+
+``make mutant-proofs`` passes now, where it failed before on two undecided
+proofs. The sign-off command's mutants check judges its draw by simulation
+and still lists 91 (and, at the lanes, 97) as survivors, so the mutation
+scores in the sign-off reports do not change. Mutant 96 still survives,
+with the reason given above: it changes outputs that the interface leaves
+unspecified.
+
+The runs: ``make mutant-lemmas``, ``mutant-lemmas-b1``,
+``mutant-lemma-planted``, ``mutant-proofs``, ``mutant-proofs-b1`` and
+``mutant-proof-planted`` with ``MUTANT_OUT=build/h_mut2``, on commit
+a5b1d13's scripts. Both lemmas had first been run by hand with the same
+scripts and patches (build/lemma), with the same verdicts.
