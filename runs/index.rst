@@ -359,3 +359,13 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0
      - 3,548
      - signoff_clean_4
+   * - clean make signoff of A, B1 and C: release 1.1
+     - cc07f97
+     - six sign-off PASS, C's two as release runs; every own check passed; A and B1 byte-identical; 4 h 36 min
+     - +29.6 (A top), +28.5 (C top)
+     - 0
+     - +6.4 (A top), +7.1 (C top)
+     - 0
+     - 0
+     - -
+     - signoff_clean_5
