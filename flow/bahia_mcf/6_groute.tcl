@@ -13,6 +13,26 @@ global_route -congestion_report_file [file join $::env(REPORTS_DIR) 6_groute_con
 estimate_parasitics -global_routing
 report_top_stage 6_groute_first
 
+# Port register clocks on global routes
+# The tree's placement estimate can leave whole leaves of port registers
+# early once the clock is routed. A level that sets PORT_CLOCK_ROUTED_LEAD
+# delays them again here, against routed wires, with the rounds after the
+# tree's.
+if {$::env(PORT_CLOCK_ROUTED_LEAD) > 0} {
+  source [file join [file dirname [info script]] clock.tcl]
+  set clock_routed 1
+  global_route -start_incremental
+  for {set round 1} {$round <= $::env(PORT_CLOCK_MAX_CELLS)} {incr round} {
+    balance_port_clocks slow $::env(LANE_CLOCK_CELLS) $::env(PORT_CLOCK_ROUTED_LEAD) \
+      [expr {$::env(PORT_CLOCK_MAX_CELLS) + $round}]
+  }
+  global_route -end_incremental
+  set clock_routed 0
+  global_connect
+  estimate_parasitics -global_routing
+  report_top_stage 6_groute_clock
+}
+
 # Timing repair on global routes
 global_route -start_incremental
 repair_design

@@ -1,5 +1,18 @@
 # Lane clock pins of bahia_mcf, delayed to meet the top's own registers
 
+# Wire parasitics for the clock steps: placement estimates after the tree,
+# or global routes when clock_routed is set. Routes of the nets that a step
+# has changed are brought up to date first.
+proc clock_estimate {} {
+  if {[info exists ::clock_routed] && $::clock_routed} {
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 proc top_register_mean {scene} {
   set arrivals {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -46,7 +59,7 @@ proc balance_lane_clocks {corner cells max_cells} {
   set block [ord::get_db_block]
   set added {}
   for {set round 1} {$round <= $max_cells} {incr round} {
-    estimate_parasitics -placement
+    clock_estimate
     set top_mean [top_register_mean [sta::find_scene $corner]]
     set leads [lane_clock_lead $corner $top_mean]
     dict for {name lead} $leads {
@@ -64,7 +77,7 @@ proc balance_lane_clocks {corner cells max_cells} {
       dict lappend added $name [get_full_name $buffer]
     }
     detailed_placement
-    estimate_parasitics -placement
+    clock_estimate
 
     # Sizes
     dict for {name buffers} $added {
@@ -72,7 +85,7 @@ proc balance_lane_clocks {corner cells max_cells} {
       set best ""
       foreach cell $cells {
         replace_cell $buffer $cell
-        estimate_parasitics -placement
+        clock_estimate
         set lead [dict get [lane_clock_lead $corner $top_mean] $name]
         if {$best eq "" || abs($lead) < abs([lindex $best 1])} {
           set best [list $cell $lead]
@@ -82,7 +95,7 @@ proc balance_lane_clocks {corner cells max_cells} {
     }
     detailed_placement
   }
-  estimate_parasitics -placement
+  clock_estimate
   dict for {name buffers} $added {
     set_dont_touch $buffers
   }
@@ -141,7 +154,7 @@ proc port_leaf_leads {scene top_mean nets} {
 proc balance_port_clocks {corner cells min_lead round} {
   set block [ord::get_db_block]
   set scene [sta::find_scene $corner]
-  estimate_parasitics -placement
+  clock_estimate
   set top_mean [top_register_mean $scene]
 
   # Leaves whose earliest port register leads the mean
@@ -194,7 +207,7 @@ proc balance_port_clocks {corner cells min_lead round} {
     dict for {net_name buffer} $added {
       replace_cell $buffer $cell
     }
-    estimate_parasitics -placement
+    clock_estimate
     dict for {net_name buffer} $added {
       set load_net [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]]
       set lead [dict get [port_leaf_leads $scene $top_mean [list $load_net]] $load_net]
@@ -209,7 +222,7 @@ proc balance_port_clocks {corner cells min_lead round} {
     puts [format "port clock delay: %s %s, lead %.1f ps" $net_name [lindex $best 0] [lindex $best 1]]
   }
   detailed_placement
-  estimate_parasitics -placement
+  clock_estimate
   set_dont_touch [dict values $added]
   return $added
 }

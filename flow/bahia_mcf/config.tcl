@@ -3,6 +3,11 @@
 set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join $flow_root flow common platform.tcl]
 
+# A derivative's own settings, read first so that they win
+if {[info exists ::env(PLAN_SETTINGS)] && $::env(PLAN_SETTINGS) ne ""} {
+  source $::env(PLAN_SETTINGS)
+}
+
 # Design
 env_default DESIGN_NAME bahia_mcf
 env_default RESULTS_DIR [file join $flow_root build bahia_mcf layout]
@@ -97,6 +102,9 @@ env_default LANE_CLOCK_MAX_CELLS 2
 # was built without (0).
 env_default PORT_CLOCK_MIN_LEAD 0
 env_default PORT_CLOCK_MAX_CELLS 2
+# The same step again on the first global routes behind the tree (ps); 0
+# leaves it out, as for revisions A to C.
+env_default PORT_CLOCK_ROUTED_LEAD 0
 
 # Repair after the tree (ps)
 # Hold repair keeps the setup margin too. With 10 ps, and none kept by the
@@ -132,3 +140,7 @@ env_default BUMP_LAYER M9
 # The sign-off takes a feed point as a 1.6 um square, so points 1.6 um apart
 # tile the strap under the pad.
 env_default BUMP_FEED_STEP 1.6
+# Revisions A to C count whole pitches on the die, centred. A filled outline
+# takes every whole pad that fits, and its rows can be slid over the lanes.
+env_default BUMP_FILL 0
+env_default BUMP_ALIGN_LANES 0

@@ -311,6 +311,11 @@ proc scan_column_order {column band} {
       lappend east $inst
     }
   }
+  # A level whose scan ports are on its south edge sets SCAN_END to south:
+  # its chains then run north first and end near their ports.
+  if {[info exists ::env(SCAN_END)] && $::env(SCAN_END) eq "south"} {
+    return [concat [scan_serpentine $west $band 0] [scan_serpentine $east $band 1]]
+  }
   return [concat [scan_serpentine $west $band 1] [scan_serpentine $east $band 0]]
 }
 

@@ -1,0 +1,29 @@
+# Settings of derivative D, read ahead of the common ones in flow/bahia_mcf/config.tcl
+
+# Floorplan
+# Three spines whose row-to-row steps are whole M8 rail pitches (3.24 um):
+# 98.28 + 28.08 = 39 pitches and 98.28 + 31.32 = 40 pitches.
+env_default HALF_SPINE 28.08
+env_default CENTRE_SPINE 31.32
+env_default DIE_MAX_WIDTH 290.0
+env_default DIE_MAX_AREA 138000.0
+
+# Scan ports are at the south edge of a 500 um die
+env_default SCAN_END south
+
+# Clock tree and repair
+# The trunk climbs 250 um to the centre spine before the tree spreads, so
+# with the RVT buffers of revisions A to C the first tree took 837 ps at SS
+# (C 668 ps), and the 5% derates on it cost every port path about 85 ps of
+# window. The tree is built from LVT buffers. Port register leaves that the
+# routed clock leaves early are delayed again on the first global routes:
+# the first layout's port registers in the south half led the mean by 15 to
+# 40 ps there, against 18 ps on the placement estimate.
+env_default CTS_BUF_LIST {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+env_default BIT_ZERO_MARGIN 0
+env_default PORT_CLOCK_MIN_LEAD 15
+env_default PORT_CLOCK_ROUTED_LEAD 10
+
+# Bumps fill the outline, rows slid over the lane middles
+env_default BUMP_FILL 1
+env_default BUMP_ALIGN_LANES 1
