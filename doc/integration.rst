@@ -38,18 +38,27 @@ that lists every file with its checksum, its source and the commit.
    * - ``LEVEL.v``, ``LEVEL.spef``
      - routed netlist and its extracted parasitics (the top's without the
        lanes' insides)
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_common.tcl``
-     - the constraints of both modes as sign-off reads them
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of both modes, each a file of its own that reads no
+       other
 
 Each timing model was written with its corner alone loaded, from the
 functional constraints with ``scan_en`` left free and without driving cells,
 so the parent applies its own drivers and the scan input arcs are present.
 Path exceptions written with ``-to`` are left out of the model, which makes
-it tighter than the block only on paths that the exceptions relax. The
-constraints set their port delays with ``at_mean_arrival`` from the sign-off
-helper ``/opt/signoff/sdc.tcl``, which picks as reference pin the register
-whose clock arrives nearest the mean. A tool without that helper must use
-the clock itself and add the insertion delay below.
+it tighter than the block only on paths that the exceptions relax.
+
+The SDCs are written from the final layout of their level (run record
+handoff_2). Every port delay counts from its clock's arrival at a reference
+pin, the clock pin of one register that the tree reaches through buffers and
+inverters alone, whose arrival lies nearest the mean of all the block's registers
+at SS, TT and FF at once. For example, revision A's top times its ``clk``
+ports from ``u_crossbar.g_launch[0].launch_sum[46]$_DFF_P_/CLK``, within
+0.86 ps of the mean at every corner, and its ``pclk`` ports from
+``u_apb_bridge.request$_DFFE_PP_/CLK``, within 2.06 ps. The files also carry
+the case analysis on ``scan_en``, the drivers, loads, uncertainty, derates
+and exceptions, and can be read with the folder's netlist and SPEF alone
+(``make handoff-sdc-check``).
 
 Outline and pins
 ----------------
