@@ -623,18 +623,14 @@ Equivalence checker
 
 The team's equivalence checker was tried first on mutant 91, with the RTL as
 the reference and a flat netlist of the patched RTL from synthesis
-(``make mutant-eqcheck``, kept in tools/ because it names them). Given the
-patched RTL itself as the candidate, it refused it. With the flat netlist it
-gave no answer in 900 seconds, with both clocks, ``scan_en`` at 0 and a reset
-of both domains. These runs were made by hand in build/h_mut/eqcheck/top_91
-with the commands that the target now holds, and the target itself was only
-checked with ``make -n``.
-
-.. code-block:: text
-
-   Verdict: REJECTED (exit 3): candidate-unparsable in/gate.v:9779: parameters on an instance
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
-   102774 compare points are not decided: cap_out[0], cap_out[100], ...
+(``make mutant-equivalence``, whose commands are kept in tools/). Given the
+patched RTL itself as the candidate, it refused it, since the candidate had
+parameters on an instance. With the flat netlist it gave no answer in 900
+seconds, with both clocks, ``scan_en`` at 0 and a reset of both domains, and
+left all 102,774 compare points undecided. These runs were made by hand in a
+scratch folder under build/ with the commands that the target now holds, and
+the target itself was only checked with ``make -n``. The checker's verdict
+lines are quoted in tools/README.rst.
 
 The open tools stand in for it on all the proofs above.
 
@@ -650,7 +646,7 @@ Still open
 - Mutants 91 and 97 are not proved. Both are argued equivalent above, and
   ``make mutant-proofs`` fails until a proof closes. (Both were proved
   later, in the section on lemmas below.)
-- ``make mutant-eqcheck`` was checked only with ``make -n``.
+- ``make mutant-equivalence`` was checked only with ``make -n``.
 
 The entry now stands in signoff/mcf_lane.toml. With it, ``signoff run
 signoff/mcf_lane.toml --only bench,gatesim,coverage,mutants -j 3`` (run on a
