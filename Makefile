@@ -14,6 +14,7 @@ include tools/pnr_top.mk
 include tools/check.mk
 include tools/eco.mk
 include tools/rev_c.mk
+include tools/rev_d.mk
 include checks/checks.mk
 include eco/b1/sim.mk
 include eco/c/sim.mk

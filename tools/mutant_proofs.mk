@@ -1,15 +1,15 @@
 # eqcheck on a surviving mutant of the top, included by tools/check.mk
 
-MUTANT_EQ_OUT ?= build/mutants/eqcheck
+MUTANT_EQ_OUT ?= build/mutants/equivalence
 MUTANT_EQ_BUDGET_S ?= 900
 MUTANT_EQ_PATCH ?= tests/cases/mutants/top_91.patch
 
-.PHONY: mutant-eqcheck
+.PHONY: mutant-equivalence
 
 # gatesyn writes the reference of the RTL and synthesizes the patched copy
 # flat. The job compares the two after a reset of both clock domains, with
 # scan_en held at 0.
-mutant-eqcheck: $(TOP_RTL) $(MUTANT_EQ_PATCH)
+mutant-equivalence: $(TOP_RTL) $(MUTANT_EQ_PATCH)
 	rm -rf $(MUTANT_EQ_OUT) && mkdir -p $(MUTANT_EQ_OUT)/in/stages $(MUTANT_EQ_OUT)/gate
 	cp -r rtl $(MUTANT_EQ_OUT)/gate/rtl
 	patch -s -p1 -d $(MUTANT_EQ_OUT)/gate < $(MUTANT_EQ_PATCH)

@@ -11,8 +11,14 @@ TOP_POWER_FILE ?= signoff/bahia_mcf_power.toml
 # Revision C adds its outline and bit-0 reserve here
 TOP_EXTRA_ENV ?=
 
-TOP_SCRIPTS := $(addprefix $(TOP_FLOW)/,config.tcl load.tcl reports.tcl 1_floorplan.tcl 3_place.tcl 4_groute.tcl) \
-               $(addprefix flow/common/,platform.tcl checks.tcl scan.tcl spares.tcl reports.tcl)
+# A derivative's own floorplan and placement scripts stand in a folder of
+# their own and take the place of the common stage of the same name.
+TOP_PLAN_FLOW ?= $(TOP_FLOW)
+top_stage_script = $(firstword $(wildcard $(TOP_PLAN_FLOW)/$(1).tcl) $(TOP_FLOW)/$(1).tcl)
+
+TOP_SCRIPTS := $(addprefix $(TOP_FLOW)/,config.tcl load.tcl reports.tcl fences.tcl place_repair.tcl 1_floorplan.tcl 3_place.tcl 4_groute.tcl) \
+               $(addprefix flow/common/,platform.tcl checks.tcl scan.tcl spares.tcl reports.tcl) \
+               $(filter-out $(TOP_FLOW)/%,$(wildcard $(TOP_PLAN_FLOW)/*.tcl))
 TOP_INPUTS := $(TOP_NETLIST) $(TOP_SDC) constraints/bahia_mcf_func.sdc constraints/bahia_mcf_common.tcl \
               $(TOP_LANE_VIEWS)/mcf_lane.lef $(TOP_LANE_VIEWS)/mcf_lane_slow.lib $(TOP_LANE_VIEWS)/mcf_lane_fast.lib
 
@@ -38,7 +44,7 @@ TOP_ENV := $(TOP_EXTRA_ENV) NUM_CORES=$(TOP_PNR_THREADS) \
 # laypnr STAGE
 define run_top_stage
 	@mkdir -p $(TOP_LAYOUT)
-	$(TOP_ENV) laypnr -threads $(TOP_PNR_THREADS) -no_splash -exit $(TOP_FLOW)/$(1).tcl \
+	$(TOP_ENV) laypnr -threads $(TOP_PNR_THREADS) -no_splash -exit $(call top_stage_script,$(1)) \
 	  > $(TOP_LAYOUT)/$(1).log 2>&1 || { tail -n 30 $(TOP_LAYOUT)/$(1).log; exit 1; }
 endef
 
@@ -77,7 +83,8 @@ $(TOP_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.v: $(TOP_LAYOUT)/3_place.odb
 $(TOP_LAYOUT)/4_groute.odb: $(TOP_LAYOUT)/3_place.odb
 	$(call run_top_stage,4_groute)
 
-$(TOP_LAYOUT)/reports/3_place_cells.png: $(TOP_LAYOUT)/3_place.odb $(TOP_FLOW)/picture.tcl
+$(TOP_LAYOUT)/reports/3_place_cells.png $(TOP_LAYOUT)/reports/3_place_cells_small.png &: \
+    $(TOP_LAYOUT)/3_place.odb $(TOP_FLOW)/picture.tcl
 	$(call draw_top_pictures,3_place)
 
 $(TOP_LAYOUT)/reports/4_groute_congestion.png: $(TOP_LAYOUT)/4_groute.odb $(TOP_FLOW)/picture.tcl
@@ -142,5 +149,6 @@ top-drop-placed: $(TOP_LAYOUT)/5_cts.odb $(TOP_FLOW)/drop_placed.tcl $(TOP_BUMPS
 	  > $(TOP_DROP)/drop.log 2>&1 || { tail -n 30 $(TOP_DROP)/drop.log; exit 1; }
 	@grep -i -A6 "drop\|IR" $(TOP_DROP)/drop.log | tail -n 40
 
-$(TOP_LAYOUT)/reports/final_cells.png: $(TOP_LAYOUT)/final.def $(TOP_FLOW)/picture.tcl
+$(TOP_LAYOUT)/reports/final_cells.png $(TOP_LAYOUT)/reports/final_cells_small.png &: \
+    $(TOP_LAYOUT)/final.def $(TOP_FLOW)/picture.tcl
 	$(call draw_top_pictures,final)
