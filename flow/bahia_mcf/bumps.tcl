@@ -48,7 +48,8 @@ set origin_y [expr {[$die yMin] + ([$die dy] - ($rows - 1) * $pitch) / 2}]
 # Bump rows over the lanes
 # The lanes' supply current leaves each lane at the middle of its M5 pins,
 # so the rows are slid, within the die, to put as many lane middle rows as
-# possible under a pad, and then as near as possible to a row's centre.
+# possible under a pad, and then the farthest of them as near as possible
+# to a row's centre, since the worst row sets the drop.
 if {$::env(BUMP_ALIGN_LANES)} {
   set middles {}
   foreach inst [$block getInsts] {
@@ -70,15 +71,15 @@ if {$::env(BUMP_ALIGN_LANES)} {
       if {$offset <= $half_pad} {
         incr under
       }
-      incr distance $offset
+      set distance [expr {max($distance, $offset)}]
     }
     if {$best eq "" || $under > [lindex $best 1] || ($under == [lindex $best 1] && $distance < [lindex $best 2])} {
       set best [list $candidate $under $distance]
     }
   }
   set origin_y [lindex $best 0]
-  puts [format "bump rows: first at %.2f um, %d of %d lane middle rows under a pad" \
-    [ord::dbu_to_microns $origin_y] [lindex $best 1] [llength $middles]]
+  puts [format "bump rows: first at %.2f um, %d of %d lane middle rows under a pad, the farthest %.2f um from a row" \
+    [ord::dbu_to_microns $origin_y] [lindex $best 1] [llength $middles] [ord::dbu_to_microns [lindex $best 2]]]
 }
 
 set points [dict create VDD {} VSS {}]

@@ -49,7 +49,7 @@ if {$die_width > $::env(DIE_MAX_WIDTH)} {
 # (rows 2 and 3 around the north spine). Each row-to-row step must be a
 # whole number of M8 rail pitches, so that every lane row sees the same
 # strap offset.
-set spines [list $::env(HALF_SPINE) $::env(CENTRE_SPINE) $::env(HALF_SPINE)]
+set spines [list $::env(SOUTH_SPINE) $::env(CENTRE_SPINE) $::env(NORTH_SPINE)]
 set row_y [list [snap $::env(EDGE_CHANNEL_Y) $row_height]]
 foreach spine $spines {
   lappend row_y [snap [expr {[lindex $row_y end] + $lane_height + $spine}] $row_height]

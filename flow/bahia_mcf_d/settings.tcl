@@ -1,10 +1,14 @@
 # Settings of derivative D, read ahead of the common ones in flow/bahia_mcf/config.tcl
 
 # Floorplan
-# Three spines whose row-to-row steps are whole M8 rail pitches (3.24 um):
-# 98.28 + 28.08 = 39 pitches and 98.28 + 31.32 = 40 pitches.
-env_default HALF_SPINE 28.08
-env_default CENTRE_SPINE 31.32
+# Three spines whose row-to-row steps are whole M8 rail pitches (3.24 um),
+# chosen so that every lane row's middle lies under a row of bump pads at
+# the 35 um pitch, within 7.44 um of a pad's centre. With half spines of
+# 28.08 um and a centre spine of 31.32 um the middle of lanes 4 and 5 lay
+# 16.6 um from the nearest pad row, and the drop there read 2.68% on VDD.
+env_default SOUTH_SPINE 21.60
+env_default CENTRE_SPINE 34.56
+env_default NORTH_SPINE 34.56
 env_default DIE_MAX_WIDTH 290.0
 env_default DIE_MAX_AREA 138000.0
 
@@ -27,3 +31,7 @@ env_default PORT_CLOCK_ROUTED_LEAD 10
 # Bumps fill the outline, rows slid over the lane middles
 env_default BUMP_FILL 1
 env_default BUMP_ALIGN_LANES 1
+
+# Clock leaves on the routed database (ps at TT), 5 ps inside the sign-off's
+# 60 ps
+env_default ECO_CLOCK_SLEW 55
