@@ -99,7 +99,16 @@ $(TOP_LAYOUT)/6_groute.odb: $(TOP_LAYOUT)/5_cts.odb $(TOP_FLOW)/6_groute.tcl
 $(TOP_LAYOUT)/7_route.odb: $(TOP_LAYOUT)/6_groute.odb $(TOP_FLOW)/7_route.tcl tools/pnr_top_route.tcl
 	$(call run_top_stage,7_route)
 
-$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v &: $(TOP_LAYOUT)/7_route.odb $(TOP_FLOW)/8_final.tcl
+# A plan folder with a cell selection on the routed database (at TT) feeds
+# it to its own final stage.
+TOP_FINAL_INPUTS := $(if $(wildcard $(TOP_PLAN_FLOW)/7_eco_select.tcl),$(TOP_LAYOUT)/7_eco_cells.txt)
+
+$(TOP_LAYOUT)/7_eco_cells.txt: $(TOP_LAYOUT)/7_route.odb $(TOP_PLAN_FLOW)/7_eco_select.tcl
+	CORNERS=typical $(TOP_ENV) laypnr -threads $(TOP_PNR_THREADS) -no_splash -exit $(TOP_PLAN_FLOW)/7_eco_select.tcl \
+	  > $(TOP_LAYOUT)/7_eco_select.log 2>&1 || { tail -n 30 $(TOP_LAYOUT)/7_eco_select.log; exit 1; }
+
+$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v &: $(TOP_LAYOUT)/7_route.odb $(TOP_FLOW)/8_final.tcl \
+    $(TOP_FLOW)/final_views.tcl $(TOP_FINAL_INPUTS) $(wildcard $(TOP_PLAN_FLOW)/8_final.tcl)
 	$(call run_top_stage,8_final)
 
 # GDS
