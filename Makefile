@@ -30,13 +30,14 @@ help:
 	@echo "make lane-place       lane floorplan, grid, scan and placement"
 	@echo "make top-place        top floorplan, grid, scan and placement"
 	@echo "make ci               the checks that run on every landing"
-	@echo "make signoff          A, B1 and C at both levels to GDS, sign-off and the own checks"
+	@echo "make signoff          A, B1 and C at both levels and D's top to GDS, sign-off and the own checks"
 	@echo "make c-lane-views     revision C's lane to GDS and its views (c-top-final for the top)"
+	@echo "make d-top-final      derivative D's top in the tall outline to GDS, with C's lanes"
 	@echo "make handoff          GDS, netlists, SPEF, LEF, Liberty and SDC in build/handoff"
 
 # Sign-off of the sources at both levels: lock, design and the bench on RTL
 bench-signoff: b1-rtl c-tree
-	for config in $(LEVELS) $(addsuffix _c,$(LEVELS)); do \
+	for config in $(LEVELS) $(addsuffix _c,$(LEVELS)) bahia_mcf_d; do \
 	  signoff run signoff/$$config.toml --only lock,design,bench --out build/signoff-ci/$$config; \
 	done
 
@@ -45,29 +46,31 @@ early-signoff: build/mcf_lane/layout/2_place.def build/bahia_mcf/synth/bahia_mcf
 	signoff run signoff/mcf_lane.toml --early build/mcf_lane/layout/2_place.def
 	signoff run signoff/bahia_mcf.toml --early build/bahia_mcf/synth/bahia_mcf.v
 
-# Whole sign-off from a clean checkout: revisions A, B1 and C, both levels
-# to GDS, the sign-off command at each, then the project's own checks on all
-# six. Every layout is built first. A lane's whole run ends before its top's
-# starts, since the top's levels check reads the lane's report. The phases
-# are set by memory on 15 cores and 47 GB: two tops side by side peaked at
-# 36 GB (run record signoff_clean_4), so the third top runs beside C's own
-# checks, and A's and B1's own checks run beside the lanes. The top drop
-# analyses read the lanes' reports, so they run with C's checks. Every step
-# runs even after a failure, and the summary lists what failed.
-# SIGNOFF_C_FLAGS=--release makes C's two sign-off runs release runs (the
-# release bars, nothing open), as at release 1.1.
+# Whole sign-off from a clean checkout: revisions A, B1 and C at both levels
+# and derivative D's top, to GDS, the sign-off command at each, then the
+# project's own checks on every revision. Every layout is built first. A
+# lane's whole run ends before its tops' start, since a top's levels check
+# reads its lane's report. The phases are set by memory on 15 cores and
+# 47 GB: two tops side by side peaked at 36 GB with proof jobs beside them
+# (run record signoff_clean_4), so no phase runs three tops, and each top
+# phase runs one revision's own checks beside its two tops. A's and B1's own
+# checks run beside the lanes. The top drop analyses read the lanes'
+# reports, so they run with C's checks. Every step runs even after a
+# failure, and the summary lists what failed.
+# SIGNOFF_C_FLAGS=--release makes C's two sign-off runs and D's a release
+# run (the release bars, nothing open), as at releases 1.1 and 1.2.
 SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_C_FLAGS ?=
-SIGNOFF_TOP_JOBS ?= 7
+SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_MAKE := $(MAKE) --no-print-directory
 
 SIGNOFF_LAYOUTS := lane-final lane-views top-final b1-rtl b1-tree b1-dry-run b1-lane-eco b1-views b1-top-eco \
-                   c-tree c-lane-views c-top-final $(CELL_MODELS)/models.f
+                   c-tree c-lane-views c-top-final d-top-final $(CELL_MODELS)/models.f
 SIGNOFF_PHASE_1 := layouts
 SIGNOFF_PHASE_2 := signoff-lane signoff-b1-lane signoff-c-lane own-ab
-SIGNOFF_PHASE_3 := signoff-top signoff-c-top
-SIGNOFF_PHASE_4 := signoff-b1-top own-c
+SIGNOFF_PHASE_3 := signoff-top signoff-c-top own-d
+SIGNOFF_PHASE_4 := signoff-b1-top signoff-d-top own-c
 
 OWN_A := fourstate scan-shift-lane scan-shift-top targets-lane targets-top \
          shift-timing-lane shift-timing-top flat-timing spares-lane spares-top
@@ -78,8 +81,13 @@ OWN_B1 := b1-fourstate b1-scan-shift b1-shift-timing b1-flat-timing b1-equiv-rou
 OWN_C := c-fourstate c-scan-shift c-shift-timing c-flat-timing c-targets-lane c-targets-top \
          spares-lane-c spares-top-c c-view-vs-flat c-equiv-routed lef-compare-lane \
          handoff-a handoff-c lef-compare-top c-top-view-vs-flat top-drop-placed c-top-drop-placed
+# D's lanes are C's, so its checks are those of the top layout. Its views
+# against flat timing read D's hand-off folder, which is written first.
+OWN_D := d-fourstate d-scan-shift d-shift-timing d-flat-timing d-targets-top spares-top-d d-equiv-routed-top \
+         d-view-vs-flat handoff-d d-top-view-vs-flat
 
-.PHONY: signoff layouts own own-ab own-a own-b1 own-c signoff-lane signoff-top signoff-c-lane signoff-c-top \
+.PHONY: signoff layouts own own-ab own-a own-b1 own-c own-d signoff-lane signoff-top signoff-c-lane signoff-c-top \
+        signoff-d-top \
         b1-fourstate b1-scan-shift b1-shift-timing b1-flat-timing
 
 signoff:
@@ -102,7 +110,7 @@ layouts:
 # The revisions' own checks one after the other, so that no two makes
 # build the same prerequisite at once
 own:
-	@status=0; for revision in a b1 c; do $(SIGNOFF_MAKE) own-$$revision || status=1; done; exit $$status
+	@status=0; for revision in a b1 c d; do $(SIGNOFF_MAKE) own-$$revision || status=1; done; exit $$status
 
 own-ab:
 	@status=0; for revision in a b1; do $(SIGNOFF_MAKE) own-$$revision || status=1; done; exit $$status
@@ -110,8 +118,9 @@ own-ab:
 own_steps_own-a = $(OWN_A)
 own_steps_own-b1 = $(OWN_B1)
 own_steps_own-c = $(OWN_C)
+own_steps_own-d = $(OWN_D)
 
-own-a own-b1 own-c:
+own-a own-b1 own-c own-d:
 	@failed=""; \
 	for step in $(own_steps_$@); do \
 	  echo "== $$step"; \
@@ -131,6 +140,10 @@ signoff-c-lane: b1-rtl c-tree c-lane-views
 
 signoff-c-top: b1-rtl c-tree c-top-final
 	signoff run signoff/bahia_mcf_c.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_C_FLAGS) --out build/signoff/bahia_mcf_c
+
+# Derivative D's top takes C's sources, bench and signed lane
+signoff-d-top: b1-rtl c-tree d-top-final
+	signoff run signoff/bahia_mcf_d.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_C_FLAGS) --out build/signoff/bahia_mcf_d
 
 # The project's own checks on revision B1's layouts, in folders of their own.
 # The targets check judges the floorplan and the placement, which B1 takes

@@ -322,4 +322,133 @@ spares-lane-c: checks/spare_report.py
 spares-top-c: checks/spare_report.py
 	$(call run_spares,bahia_mcf,$(SPARE_C_TOP_DEF),$(SPARE_CELL_LEFS) $(SPARE_C_TOP_LANE_LEF),build/checks_c/spares_bahia_mcf.rpt)
 
+# Derivative D
+# The own checks on D's top layout, in folders of their own. D's top netlist
+# is C's synthesized one and its lanes are C's hardened lane, so the four-state
+# run on the RTL, the lane's shift timing, targets and spares, and the lane's
+# equivalence are C's own checks and are not repeated. The top is checked on
+# its routed netlist, with C's lane netlist, parasitics and views. Nothing of
+# C or D is rebuilt, and a missing file fails the check.
+D_CHECK_MAKE := $(MAKE) --no-print-directory
+D_CHECKS := build/checks_d
+D_TOP_VIEWS ?= $(HANDOFF)/D/bahia_mcf
+D_TOP_SHIFT_SDC := constraints/bahia_mcf_d_shift.sdc
+
+# d_inputs TARGET FILES
+define d_inputs
+	@for file in $(2); do \
+	  test -f $$file || { echo "$(1): no $$file"; exit 1; }; \
+	done
+endef
+
+# D keeps C's clock period, which C's constraints set.
+define d_period
+	@test -n "$(C_CLK_PERIOD_PS)" || { echo "$(1): no clk_period in $(C_TOP_SDC)"; exit 1; }
+endef
+
+D_TIMING = TIMING_OUT=$(D_CHECKS) \
+           TIMING_LANE_NETLIST=$(C_LANE_LAYOUT)/final.v TIMING_LANE_SPEF=$(C_LANE_LAYOUT)/final.spef \
+           TIMING_TOP_NETLIST=$(D_TOP_LAYOUT)/final.v TIMING_TOP_SPEF=$(D_TOP_LAYOUT)/final.spef \
+           TIMING_TOP_SHIFT_SDC=$(D_TOP_SHIFT_SDC) TIMING_TOP_FUNC_SDC=$(D_TOP_SDC) \
+           TIMING_LANE_VIEWS=$(C_LANE_VIEWS) TIMING_TOP_VIEWS=$(D_TOP_VIEWS) TIMING_CLK_PERIOD=$(C_CLK_PERIOD_PS)
+
+.PHONY: d-fourstate d-scan-shift d-shift-timing d-flat-timing d-top-view-vs-flat d-view-vs-flat d-targets-top d-targets-plant \
+        spares-top-d
+
+# The routed netlist holds fill cells of every threshold flavour, and the
+# kit models only the RVT ones, so fill and tap cells are taken out first.
+# They have no logic. Its chains are stitched, so scan_out carries registers
+# without a reset and is not watched. The synthesized netlist ties it low.
+D_FOURSTATE := build/fourstate_d
+
+d-fourstate:
+	$(call d_inputs,$@,$(B1)/rtl.applied $(D_TOP_LAYOUT)/final.v)
+	$(call d_period,$@)
+	@mkdir -p $(D_FOURSTATE)
+	grep -v -E '^ *(FILLER|TAPCELL)[A-Za-z0-9_]* [A-Za-z0-9_]+ \(\);' $(D_TOP_LAYOUT)/final.v > $(D_FOURSTATE)/bahia_mcf.v
+	@if grep -q -E '^ *(FILLER|TAPCELL)' $(D_FOURSTATE)/bahia_mcf.v; then \
+	  echo "d-fourstate: fill or tap cells left in $(D_FOURSTATE)/bahia_mcf.v"; exit 1; fi
+	$(D_CHECK_MAKE) fourstate-netlist FOURSTATE=$(D_FOURSTATE) FOURSTATE_LANE_RTL="$(B1_LANE_RTL)" \
+	  FOURSTATE_NETLIST=$(D_FOURSTATE)/bahia_mcf.v FOURSTATE_CLK_PERIOD_PS=$(C_CLK_PERIOD_PS) FOURSTATE_WATCH_SCAN_OUT=0
+
+# Chains 0 to 3 run through the lanes, so the top's run covers every chain.
+d-scan-shift:
+	$(call d_inputs,$@,$(C_LANE_LAYOUT)/final.v $(D_TOP_LAYOUT)/final.v)
+	$(D_CHECK_MAKE) scan-shift-top SCAN_SHIFT=build/scan_shift_d SCAN_LANE_LAYOUT=$(C_LANE_LAYOUT) \
+	  SCAN_TOP_LAYOUT=$(D_TOP_LAYOUT)
+
+d-shift-timing:
+	$(D_CHECK_MAKE) shift-timing-top $(D_TIMING)
+
+d-flat-timing:
+	$(call d_period,$@)
+	$(D_CHECK_MAKE) flat-timing $(D_TIMING)
+
+d-top-view-vs-flat:
+	$(call d_period,$@)
+	$(D_CHECK_MAKE) top-view-vs-flat $(D_TIMING)
+
+# The lanes' views against flat timing at every lane pin, since D's top
+# wires the lanes' pins otherwise than C's
+d-view-vs-flat:
+	$(call d_period,$@)
+	$(D_CHECK_MAKE) view-vs-flat $(D_TIMING)
+
+# Targets of the tall outline
+# Rows 0 and 2 stand as drawn and rows 1 and 3 mirrored about x, so that each
+# pair of rows faces its spine. The spines between rows carry the top's logic
+# and are not channels, so only the column channel is held to 12 um.
+D_LANE_ORIENTATIONS := u_lane0 R0 u_lane1 R0 u_lane2 MX u_lane3 MX u_lane4 R0 u_lane5 R0 u_lane6 MX u_lane7 MX
+D_PIN_SIDES := left {smp* ups_* cap_in*} right {dns_* cap_out*} \
+               bottom {clk rst_n pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr scan_*}
+D_TARGETS_OUT ?= build/targets_d
+D_TARGETS_TOP_DEF ?= $(D_TOP_LAYOUT)/3_place.def
+
+D_TARGETS = TARGETS_OUT=$(D_TARGETS_OUT) TARGETS_UTILIZATION=report TARGETS_TOP_DEF=$(D_TARGETS_TOP_DEF) \
+            TARGETS_LANE_DEF=$(C_LANE_LAYOUT)/2_place.def TARGETS_LANE_LEF=$(C_LANE_VIEWS)/mcf_lane.lef \
+            TARGETS_ASPECT=report TARGETS_DIE_MAX_WIDTH=290 TARGETS_DIE_MAX_AREA=138000 TARGETS_LANE_GRID='2 4' \
+            TARGETS_LANE_ORIENTATIONS='$(D_LANE_ORIENTATIONS)' TARGETS_PIN_SIDES='$(D_PIN_SIDES)'
+
+# The settings on the make command line reach the script's environment.
+d-targets-top:
+	$(call d_inputs,$@,$(D_TARGETS_TOP_DEF) $(C_LANE_LAYOUT)/2_place.def $(C_LANE_VIEWS)/mcf_lane.lef)
+	$(D_CHECK_MAKE) targets-top $(D_TARGETS)
+
+# Plants on copies of D's placed DEF. Each must fail the targets check on its
+# own figure: the die widened to 300 um, lane 2 turned to R0, and clk lifted
+# 20 um off the south edge.
+D_TARGETS_PLANT := build/targets_d/plant
+
+# d_targets_plant NAME FAILED_FIGURE
+define d_targets_plant
+	@status=0; $(D_CHECK_MAKE) d-targets-top D_TARGETS_TOP_DEF=$(D_TARGETS_PLANT)/$(1).def \
+	  D_TARGETS_OUT=$(D_TARGETS_PLANT)/$(1) > $(D_TARGETS_PLANT)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  $(2) ' $(D_TARGETS_PLANT)/$(1).log; then \
+	  echo "plant $(1): failed as expected: $$(grep '^FAIL  $(2) ' $(D_TARGETS_PLANT)/$(1).log)"; \
+	else \
+	  cat $(D_TARGETS_PLANT)/$(1).log; echo "plant $(1): exit $$status without a failed $(2)"; exit 1; \
+	fi
+endef
+
+d-targets-plant:
+	$(call d_inputs,$@,$(D_TARGETS_TOP_DEF))
+	@mkdir -p $(D_TARGETS_PLANT)
+	awk '$$1 == "DIEAREA" {$$7 = 300000} {print}' $(D_TARGETS_TOP_DEF) > $(D_TARGETS_PLANT)/wide.def
+	awk '$$1 == "-" && $$2 == "u_lane2" && $$3 == "mcf_lane" {sub(/ FS ;$$/, " N ;")} {print}' \
+	  $(D_TARGETS_TOP_DEF) > $(D_TARGETS_PLANT)/turned.def
+	awk '$$1 == "-" {inside = ($$2 == "clk" && $$4 == "NET")} \
+	  inside && ($$2 == "FIXED" || $$2 == "PLACED") {$$5 += 20000} {print}' $(D_TARGETS_TOP_DEF) > $(D_TARGETS_PLANT)/lifted.def
+	@for plant in wide turned lifted; do \
+	  if cmp -s $(D_TARGETS_TOP_DEF) $(D_TARGETS_PLANT)/$$plant.def; then echo "plant $$plant: the copy is unchanged"; exit 1; fi; \
+	done
+	$(call d_targets_plant,wide,die width)
+	$(call d_targets_plant,turned,lane orientations)
+	$(call d_targets_plant,lifted,ports on their edges)
+
+SPARE_D_TOP_DEF ?= $(D_TOP_LAYOUT)/final.def
+
+spares-top-d: checks/spare_report.py
+	$(call d_inputs,$@,$(SPARE_D_TOP_DEF) $(SPARE_C_TOP_LANE_LEF))
+	$(call run_spares,bahia_mcf,$(SPARE_D_TOP_DEF),$(SPARE_CELL_LEFS) $(SPARE_C_TOP_LANE_LEF),$(D_CHECKS)/spares_bahia_mcf.rpt)
+
 include checks/mutants.mk

@@ -1,6 +1,7 @@
 // Four-state run of bahia_mcf, which fails when a control output is unknown after reset
 module fourstate_tb #(
-  parameter int CLK_PERIOD_PS = 889
+  parameter int CLK_PERIOD_PS = 889,
+  parameter bit WATCH_SCAN_OUT = 1'b1
 );
 
   timeunit 1ns;
@@ -90,7 +91,11 @@ module fourstate_tb #(
 
   // Output checks
   // Each domain's outputs are watched from the fourth clock edge inside its
-  // reset, by which time the synchronous resets have acted.
+  // reset, by which time the synchronous resets have acted. Once the layout
+  // has stitched the chains, each scan_out bit is the last register of its
+  // chain, which need not have a reset (C's chain 5 ends on a read data
+  // register of the APB bridge), so scan_out is then left out with
+  // WATCH_SCAN_OUT at 0.
   logic clk_watch = 1'b0;
   logic pclk_watch = 1'b0;
   int   errors = 0;
@@ -104,7 +109,7 @@ module fourstate_tb #(
         errors++;
         $error("dns_valid is %b at %t", dns_valid, $realtime);
       end
-      if ($isunknown(scan_out)) begin
+      if (WATCH_SCAN_OUT && $isunknown(scan_out)) begin
         errors++;
         $error("scan_out is %b at %t", scan_out, $realtime);
       end
@@ -182,6 +187,9 @@ module fourstate_tb #(
       $fatal(1, "%0d unknown or wrong control outputs", errors);
     end
     $display("%0d clk and %0d pclk checks of the control outputs", clk_checks, pclk_checks);
+    if (!WATCH_SCAN_OUT) begin
+      $display("scan_out not watched");
+    end
     $display("FOURSTATE PASS");
     $finish;
   end

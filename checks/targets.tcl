@@ -10,13 +10,20 @@ proc setting {name} {
   return $::env($name)
 }
 
+proc optional_setting {name {default ""}} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    return $default
+  }
+  return $::env($name)
+}
+
 set level [setting TARGETS_LEVEL]
 if {$level ni {mcf_lane bahia_mcf}} {
   error "unknown level $level"
 }
 
 # Targets
-# The outline of about 2:1 is taken as within 10%. The cell count is held
+# A's outline of about 2:1 is taken as within 10%. The cell count is held
 # within 10% of the plan's corrected size (about 15,400 cells a lane and
 # 17,200 of the top's own, as placed), which replaced the requirements'
 # estimate of 224,000 once the first synthesis had measured the units. Placement may grow a lane by 6 points over its
@@ -30,13 +37,42 @@ if {$target_utilization ne "report" && ![string is double -strict $target_utiliz
 set utilization_tolerance 0.5
 set utilization_growth 6.0
 set max_channel 12.0
-set target_aspect 2.0
+set target_aspect [optional_setting TARGETS_ASPECT 2.0]
+if {$target_aspect ne "report" && ![string is double -strict $target_aspect]} {
+  error "TARGETS_ASPECT is $target_aspect, expected a width to height ratio or report"
+}
 set aspect_tolerance 0.2
 set max_slvt_pct 35.0
 set min_spare_pct 2.0
 set max_spare_distance 30.0
 set target_cells 140000
 set cells_tolerance 0.1
+
+# Outline and lane placement of a derivative
+# A derivative in its own outline is held to its die limits, its lane grid
+# (columns and rows), each lane's orientation and the edge of every port.
+# These are set by make for the derivative alone, and left out where unset.
+set max_die_width [optional_setting TARGETS_DIE_MAX_WIDTH]
+set max_die_area [optional_setting TARGETS_DIE_MAX_AREA]
+set lane_grid [optional_setting TARGETS_LANE_GRID]
+set lane_orientations [optional_setting TARGETS_LANE_ORIENTATIONS]
+set pin_sides [optional_setting TARGETS_PIN_SIDES]
+foreach {name value} [list TARGETS_DIE_MAX_WIDTH $max_die_width TARGETS_DIE_MAX_AREA $max_die_area] {
+  if {$value ne "" && ![string is double -strict $value]} {
+    error "$name is $value, expected a number"
+  }
+}
+if {$lane_grid ne "" && ([llength $lane_grid] != 2 || [tcl::mathop::* {*}$lane_grid] != $lanes)} {
+  error "TARGETS_LANE_GRID is $lane_grid, expected columns and rows that hold $lanes lanes"
+}
+if {[llength $lane_orientations] % 2 || [llength $pin_sides] % 2} {
+  error "TARGETS_LANE_ORIENTATIONS and TARGETS_PIN_SIDES are lists of pairs"
+}
+foreach side [dict keys $pin_sides] {
+  if {$side ni {left right bottom top}} {
+    error "TARGETS_PIN_SIDES names edge $side, expected left, right, bottom or top"
+  }
+}
 
 # Results
 set failures 0
@@ -287,10 +323,29 @@ if {$level eq "bahia_mcf"} {
   } else {
     set counts [census $block]
 
-    figure "outline aspect" "$target_aspect +/- $aspect_tolerance" {
-      set die [$block getDieArea]
-      set aspect [expr {double([$die dx]) / [$die dy]}]
-      list [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] [format "%.3f" $aspect]
+    set die [$block getDieArea]
+    set die_width [ord::dbu_to_microns [$die dx]]
+    set die_height [ord::dbu_to_microns [$die dy]]
+    if {$target_aspect eq "report"} {
+      report info "outline aspect" [format "1:%.2f" [expr {$die_height / $die_width}]] \
+        [format "reported, %.3f x %.3f um" $die_width $die_height]
+    } else {
+      figure "outline aspect" "$target_aspect +/- $aspect_tolerance" {
+        set die [$block getDieArea]
+        set aspect [expr {double([$die dx]) / [$die dy]}]
+        list [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] [format "%.3f" $aspect]
+      }
+    }
+    if {$max_die_width ne ""} {
+      figure "die width" "at most $max_die_width um" {
+        list [expr {$die_width <= $max_die_width}] [format "%.3f um" $die_width]
+      }
+    }
+    if {$max_die_area ne ""} {
+      figure "die area" "at most $max_die_area um2" {
+        set area [expr {$die_width * $die_height}]
+        list [expr {$area <= $max_die_area}] [format "%.0f um2" $area]
+      }
     }
 
     # Channels between lane columns
@@ -329,6 +384,94 @@ if {$level eq "bahia_mcf"} {
       }
       set widest [ord::dbu_to_microns $widest]
       list [expr {$widest <= $max_channel}] [format "%.2f um" $widest]
+    }
+
+    if {$lane_grid ne ""} {
+      figure "lane columns x rows" [join $lane_grid " x "] {
+        set columns {}
+        set rows {}
+        foreach inst [$block getInsts] {
+          if {[[$inst getMaster] getName] eq "mcf_lane"} {
+            set box [$inst getBBox]
+            lappend columns [$box xMin]
+            lappend rows [$box yMin]
+          }
+        }
+        set found [list [llength [lsort -unique $columns]] [llength [lsort -unique $rows]]]
+        list [expr {[llength $columns] == $lanes && $found eq $lane_grid}] [join $found " x "]
+      }
+    }
+
+    # Orientations as the placement database gives them (R0, MX and so on)
+    if {$lane_orientations ne ""} {
+      figure "lane orientations" "as planned for [dict size $lane_orientations] lanes" {
+        set wrong {}
+        set placed 0
+        foreach inst [$block getInsts] {
+          if {[[$inst getMaster] getName] ne "mcf_lane"} {
+            continue
+          }
+          incr placed
+          set name [$inst getName]
+          if {![dict exists $lane_orientations $name]} {
+            lappend wrong "$name unplanned"
+          } elseif {[$inst getOrient] ne [dict get $lane_orientations $name]} {
+            lappend wrong "$name [$inst getOrient]"
+          }
+        }
+        if {$placed != [dict size $lane_orientations]} {
+          lappend wrong "$placed lanes placed"
+        }
+        list [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong {, }] : "all $placed"}]
+      }
+    }
+
+    # Every signal port must match the patterns of exactly one edge and touch
+    # that edge. The supply ports are the grid's.
+    if {$pin_sides ne ""} {
+      figure "ports on their edges" "every signal port on its planned edge" {
+        set die [$block getDieArea]
+        set wrong {}
+        set ports 0
+        foreach bterm [$block getBTerms] {
+          if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          incr ports
+          set name [$bterm getName]
+          set planned {}
+          dict for {side patterns} $pin_sides {
+            foreach pattern $patterns {
+              if {[string match $pattern $name]} {
+                lappend planned $side
+                break
+              }
+            }
+          }
+          if {[llength $planned] != 1} {
+            lappend wrong "$name on [expr {[llength $planned] ? [join $planned { and }] : {no edge}}] in the plan"
+            continue
+          }
+          set box [$bterm getBBox]
+          switch [lindex $planned 0] {
+            left {set touching [expr {[$box xMin] == [$die xMin]}]}
+            right {set touching [expr {[$box xMax] == [$die xMax]}]}
+            bottom {set touching [expr {[$box yMin] == [$die yMin]}]}
+            top {set touching [expr {[$box yMax] == [$die yMax]}]}
+          }
+          if {!$touching} {
+            lappend wrong "$name off the [lindex $planned 0] edge"
+          }
+        }
+        if {$ports == 0} {
+          error "no signal ports"
+        }
+        set shown [lrange $wrong 0 3]
+        if {[llength $wrong] > 4} {
+          lappend shown "[expr {[llength $wrong] - 4}] more"
+        }
+        list [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $shown {, }] : "all $ports"}]
+      }
     }
 
     level_figures $block $counts
