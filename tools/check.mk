@@ -84,7 +84,8 @@ fourstate: fourstate-rtl fourstate-netlist
 FOURSTATE_TOP_RTL ?= $(TOP_RTL)
 FOURSTATE_LANE_RTL ?= $(LANE_RTL)
 FOURSTATE_CLK_PERIOD_PS ?= 889
-FOURSTATE_BENCH := checks/fourstate_tb.sv -G CLK_PERIOD_PS=$(FOURSTATE_CLK_PERIOD_PS)
+FOURSTATE_WATCH_SCAN_OUT ?= 1
+FOURSTATE_BENCH := checks/fourstate_tb.sv -G CLK_PERIOD_PS=$(FOURSTATE_CLK_PERIOD_PS) -G WATCH_SCAN_OUT=$(FOURSTATE_WATCH_SCAN_OUT)
 
 fourstate-rtl: $(CELL_MODELS)/models.f
 	$(call run_poppy,fourstate_tb,$(FOURSTATE)/rtl.log,FOURSTATE PASS,\
@@ -105,10 +106,16 @@ LANE_FINAL_NETLIST ?= $(LANE_LAYOUT)/final.v
 TOP_SCAN_NETLIST := $(SCAN_SHIFT)/bahia_mcf.v
 LANE_SCAN_NETLIST := $(SCAN_SHIFT)/mcf_lane.v
 
-# The final netlists without fill and tap cells, which have no logic
+# The final netlists without fill and tap cells, which have no logic. Each
+# level's layout folder may be set apart, for a top laid out with another
+# revision's lanes.
 SCAN_LAYOUTS ?= build
+SCAN_LANE_LAYOUT ?= $(SCAN_LAYOUTS)/mcf_lane/layout
+SCAN_TOP_LAYOUT ?= $(SCAN_LAYOUTS)/bahia_mcf/layout
 
-$(SCAN_SHIFT)/%.v: $(SCAN_LAYOUTS)/%/layout/final.v
+$(LANE_SCAN_NETLIST): $(SCAN_LANE_LAYOUT)/final.v
+$(TOP_SCAN_NETLIST): $(SCAN_TOP_LAYOUT)/final.v
+$(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST):
 	@mkdir -p $(@D)
 	grep -v -E '^ *(FILLER|TAPCELL)[A-Za-z0-9_]* [A-Za-z0-9_]+ \(\);' $< > $@
 
@@ -208,13 +215,19 @@ c-equiv-routed-lane: tools/eqcheck_lane.yaml
 c-equiv-routed-top: tools/eqcheck_lane.yaml
 	$(call c_routed_equivalence,bahia_mcf,$(B1_TOP_RTL),--blackbox mcf_lane,'clk'$(comma) 'pclk',dont_care,control_rule: off)
 
+# Derivative D's routed top against the same RTL, in a folder of its own. D
+# takes C's synthesized top, so C's synthesis stages serve as its hints.
+.PHONY: d-equiv-routed-top
+d-equiv-routed-top: tools/eqcheck_lane.yaml
+	$(MAKE) --no-print-directory c-equiv-routed-top C_EQ=$(D)/equivalence C_ROUTED_NETLIST_bahia_mcf=$(D_TOP_LAYOUT)/final.v
+
 # CI
 # Each step runs only if the ones before it passed. Coverage and mutants
 # run on the frozen RTL with the bench.
 CI_OUT := build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := signoff-lane signoff-top lane-place lane-check eqcheck-lane early-lane early-top \
-            c-lane-place early-c-lane early-c-top
+            c-lane-place early-c-lane early-c-top early-d-top
 CI_MAKE := $(MAKE) --no-print-directory CHECK_THREADS=$(CHECK_THREADS) SYNTH_THREADS=$(CHECK_THREADS) \
            LANE_PNR_THREADS=$(CHECK_THREADS) TOP_PNR_THREADS=$(CHECK_THREADS)
 
@@ -267,5 +280,9 @@ ci-early-c-lane: c-lane-place
 
 ci-early-c-top: build/c/bahia_mcf/synth/bahia_mcf.v
 	signoff run signoff/bahia_mcf_c.toml -j $(CHECK_THREADS) --early $(C)/bahia_mcf/synth/bahia_mcf.v --out $(CI_OUT)/bahia_mcf_c.early
+
+# Derivative D's top takes C's synthesized netlist as it stands
+ci-early-d-top: build/c/bahia_mcf/synth/bahia_mcf.v
+	signoff run signoff/bahia_mcf_d.toml -j $(CHECK_THREADS) --early $(C)/bahia_mcf/synth/bahia_mcf.v --out $(CI_OUT)/bahia_mcf_d.early
 
 include tools/mutant_proofs.mk
