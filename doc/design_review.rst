@@ -254,3 +254,66 @@ layout (C3).
        at SS (``PORT_CLOCK_MIN_LEAD``, C only).
      - sign-off ``clocks`` and ``slack`` of ``bahia_mcf_c`` (pass; run record
        c_layout_1)
+   * - D1
+     - Three 30 um spines in the tall outline give row steps of 128.43 um, a
+       multiple of neither 3.24 nor 6.48 um, so the four lane rows' middles
+       fall at three different offsets from the M8 straps, each worth 0.15
+       to 0.19 points of drop.
+     - high
+     - Row steps are whole M8 rail pitches: half spines of 28.08 um and a
+       centre spine of 31.32 um (271.3 x 501.1 um); spines change only in
+       3.24 um steps.
+     - D's floorplan: every lane row's middle at +0.62 um from VDD and
+       -1.00 um from VSS straps, the floorplan stops on any other step (run
+       record d_floorplan_1). The drop then moved the spines to 21.60,
+       34.56 and 34.56 um, still whole pitches (run record d_drop_1).
+   * - D2
+     - A's bump count rule gives D 98 bumps against C's 105 for the same
+       power, and the drop check before routing only compares like
+       outlines.
+     - high
+     - D fills its outline at A's pitch (8 x 14 = 112 bumps) with rows slid
+       over the lane middles; the sign-off's drop check judges D's first
+       routed layout before any closure.
+     - sign-off ``ir`` of ``bahia_mcf_d`` on its first routed layout (run
+       record d_drop_1)
+   * - D3
+     - Balancing the lane pins alone gave C 54.7 ps of port skew, and D's
+       port registers span about 490 um from a clock at the south edge.
+     - high
+     - C's port-leaf step (15 ps), edge channels fed from the half-spine
+       branches, port skew read after the tree and after routing. D's first
+       tree also showed the need for LVT clock buffers and a second
+       port-leaf step on the global routes.
+     - run record d_clock_1: 20.5 ps after the tree, 20.6 ps on the final
+       layout at SS; sign-off ``clocks`` of ``bahia_mcf_d`` (run record
+       d_signoff_1)
+   * - D4
+     - A chain that ends at lane 7 runs about 500 um to a south scan port,
+       and a reset synchronizer at the south edge would be 470 um from the
+       north lanes' reset pins.
+     - medium
+     - The top's chains are ordered to end near the south scan ports; the
+       reset synchronizers stand in the centre spine.
+     - D's shift timing check (run record d_own_checks_1) and the sign-off's
+       ``slack`` of ``bahia_mcf_d``, which times ``rst_n`` into every lane
+       pin and the lanes' chains to ``scan_out`` (run record d_signoff_1)
+   * - D5
+     - The bridge was placed in the centre spine in one place and at the
+       south edge in another.
+     - low
+     - The APB pins stay at the south edge and the bridge in the centre
+       spine, with its 4 ns APB side and the crossing bounded to one clk
+       period.
+     - the sign-off's ``slack``, ``constrained`` and ``crossings`` of
+       ``bahia_mcf_d`` (run record d_signoff_1)
+   * - D6
+     - The crossbar was sent over the lanes on M6, which runs east-west, and
+       the wire estimate assumed repeaters over the lanes.
+     - medium
+     - M7 alone crosses a lane north-south, with the repeaters in the spines
+       and the column channel; the worst paths are estimated again.
+     - D's span report after the first global route: worst crossbar path
+       +101.5 ps, longest unbuffered span 122.5 um, ring +220.7 ps on the
+       final floorplan (+90.2 ps and +228.6 ps on the first; run record
+       d_floorplan_1)

@@ -384,6 +384,78 @@ c_own_checks_1), and its grid and bump feed points are A's
        optimistic than flat timing at any lane pin at SS and FF (run record
        c_own_checks_1)
 
+Derivative D
+------------
+
+Derivative D is revision C's fabric for a slot at most 290 um wide along a
+chip's west side. Its function, clock, modes, port names and outside
+delays are C's, and its lanes are C's signed lane, so a D top takes C's
+lane views (``build/handoff/C/mcf_lane``). ``make handoff`` writes D's top
+views to ``build/handoff/D/bahia_mcf``.
+
+.. list-table:: D's outline (from D's LEF view)
+   :header-rows: 1
+
+   * - Level
+     - Width x height (um)
+     - Signal pins
+   * - ``bahia_mcf_d`` (module ``bahia_mcf``)
+     - 271.296 x 501.120
+     - 982, on M4 (west and east), M5 and M7 (south)
+
+.. list-table:: D's pins by edge (from D's LEF view)
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Edge
+     - Ports
+     - Position (um from the south-west corner)
+   * - west
+     - ``cap_in[127:0]``; ``cap_in[255:128]``
+     - y 1.0 to 13.2; y 487.8 to 500.0
+   * - west
+     - ``smp0_data`` .. ``smp3_data``
+     - y 88.4 to 91.4, 107.9 to 110.8, 134.4 to 137.3, 153.7 to 156.6
+   * - west
+     - ``smp0_valid`` .. ``smp3_valid``
+     - y 226.9 to 227.2
+   * - west
+     - ``ups_sum``, ``ups_tag``, ``ups_valid``
+     - y 248.2 to 253.1
+   * - west
+     - ``smp4_valid`` .. ``smp7_valid``
+     - y 273.9 to 274.1
+   * - west
+     - ``smp4_data`` .. ``smp7_data``
+     - y 344.3 to 347.3, 362.9 to 365.9, 390.4 to 393.4, 409.6 to 412.6
+   * - east
+     - ``dns_sum``, ``dns_tag``, ``dns_valid``
+     - y 242.7 to 247.5, facing ``ups`` for a chained board
+   * - east
+     - ``cap_out[127:0]``; ``cap_out[255:128]``
+     - y 1.0 to 13.2; y 487.8 to 500.0
+   * - south
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - x 135.7, 134.4, 132.2, 132.6
+   * - south
+     - APB (``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``,
+       ``prdata``, ``pready``, ``pslverr``)
+     - x 106.1 to 137.4
+   * - south
+     - ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
+     - x 105.8 to 165.7
+
+Power reaches D through 112 bumps (56 VDD, 56 VSS) on A's 35 um
+checkerboard with 16 um pads, 8 columns from x 13.15 um and 14 rows from
+y 18.76 um, listed with their feed points in
+``signoff/bahia_mcf_d_power.toml``. The grid is A's recipe: M8 straps of
+0.62 um at 3.24 um per rail and M9 straps of 1.16 um at 4.32 um. At
+577.2 mW on the workload (an upper bound, see Power) the sign-off read
+2.29% drop on VDD and 2.36% on VSS against 2.5% (run record d_signoff_1).
+Every lane row's middle lies under a row of pads, and a chip floorplan that
+moves D's bumps should keep that, since the first floorplan, with one lane
+row 16.6 um from a pad row, read 2.68% (run record d_drop_1).
+
 Estimates
 ---------
 

@@ -621,6 +621,110 @@ SRAM power is the specification's, scaled with the clock to 6.6 mW per
 256x128 and 3.3 mW per 128x64, and the drop limits stay 0.5% in a lane and
 2.5% at the top.
 
+Derivative D, the tall outline
+------------------------------
+
+Derivative D is revision C's fabric for a second chip floorplan, whose slot
+is a column at most 290 um wide along the chip's west side. D is a new top
+layout only: its netlist is C's synthesized top, its eight lanes are C's
+signed lane used unchanged, and its clock, modes, ports and port budgets
+are C's. Its level is ``bahia_mcf_d``.
+
+A lane is 125.442 x 98.280 um with every port on M5 at its north edge, and a
+lane can only be mirrored, so its ports must face a horizontal spine. Two
+columns fit the width, 5 + 125.4 + 10.2 + 125.4 + 5 = 271.3 um, and D stacks
+two halves of A's arrangement, each a pair of rows around its own spine.
+
+.. code-block:: text
+
+   north channel: cap[255:128], stages at 1/3 and 2/3 of the width
+   | L7 | L6 |   mirrored about x, ports face south
+   north spine: ports, sample registers of lanes 4 to 7
+   | L4 | L5 |   ports face north
+   centre spine: phase check, ups, alignment buffer | crossbar, ring relay 3-4, bridge, resets | dns
+   | L3 | L2 |   mirrored about x, ports face south
+   south spine: ports, sample registers of lanes 0 to 3
+   | L0 | L1 |   ports face north
+   south channel: cap[127:0]; APB, clocks, resets and scan on the column channel
+
+The lanes' supply current leaves each lane at the middle of its M5 pins, so
+the drop depends on where the M8 straps and the bump pads fall against each
+lane's middle row. Rows snap to 0.27 um and the M8 rails repeat every
+3.24 um, so each row-to-row step is kept a whole number of rail pitches,
+and every lane row sees the strap offset that A's lower row has. The first
+cut took half spines of 28.08 um and a centre spine of 31.32 um (steps of
+39 and 40 pitches). On that layout the middle of lanes 4 and 5 lay 16.6 um
+from the nearest row of bump pads and the drop there read 2.68% (run record
+d_drop_1). The bump rows repeat every 35 um and can only be slid as a
+whole, so the spines were chosen again, in whole pitches, to put every lane
+middle under a pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Size
+   * - width
+     - 5.184 + 125.442 + 10.206 + 125.442 + 5, on the 0.432 um lane grid
+     - 271.296 um
+   * - row steps
+     - 98.28 + 21.60 = 37 pitches, 98.28 + 34.56 = 41 pitches (twice)
+     - 119.88, 132.84, 132.84 um
+   * - height
+     - 10.26 + 4 x 98.28 + 21.60 + 34.56 + 34.56 + 10.26
+     - 504.360 um
+   * - die
+     - at most 290 um wide and 138,000 um2
+     - 136,831 um2, 1:1.86
+   * - strap offset of every lane row's middle
+     - the same for all four rows
+     - +0.62 um to VDD, -1.00 um to VSS
+   * - bumps
+     - every whole 16 um pad at the 35 um checkerboard: columns
+       floor((271.3 - 16) / 35) + 1 = 8, rows floor((504.4 - 16) / 35) + 1 = 14;
+       rows from y 31.84 um
+     - 112 (56 VDD, 56 VSS)
+   * - lane middles against the pad rows
+     - middles at 59.40, 179.28, 312.12 and 444.96 um
+     - every one within 7.44 um of a pad row's centre
+
+The spine widths are the smallest largest distance from a lane middle to a
+pad row that whole pitches, the area limit and a centre spine no narrower
+than the first cut's allow. The south spine's busiest cut carried 394 wires
+across 1,750 tracks at 28.08 um, so 21.6 um leaves it about 30% full. The
+north spine takes the width that the south one gives up.
+
+A's count rule (whole pitches of the die) would give D 7 x 14 = 98 bumps,
+fewer than A's 105 for C's power. Filling the outline gives 112, about 7%
+more than C, for the same 582 mW, so the drop at C's power was estimated at
+about C's 2.43%. The sign-off's drop check on D's first routed layout read
+2.68%, at the one lane row whose middle was not under a pad, and the spines
+above followed (run records d_drop_1 and d_signoff_1).
+
+Crossbar wires reach a half spine north-south through the column channel
+and over the lanes on M7, the only layer over a lane that runs north-south
+and is free (M6 runs east-west). No repeater can stand on a lane, so each
+crossing is an unbuffered span of about 100 um, with the repeaters in the
+spines and the column channel. The crossbar's muxes stand in the centre
+spine, so its worst path crosses a lane row twice. On the first global route
+of the final floorplan it had +101.5 ps at SS with a longest unbuffered span
+of 122.5 um, and the ring's hop from lane 3 to its relay register +431.9 ps
+(run record d_floorplan_1).
+
+The clock enters at the south edge on the column channel and climbs 250 um
+to the centre spine before it feeds the two half spines. That trunk made the
+first tree 170 ps longer than C's, and the derates on it cost every port
+path window, so D's tree uses LVT buffers. The port-leaf step of C also
+runs again on the first global routes, which gave a port skew of 20.6 ps at
+SS on the final layout against 40.7 ps allowed (run record d_clock_1).
+
+The reset synchronizers and the APB bridge stand in the centre spine on the
+column channel's line, so no lane's reset pin is more than about 250 um from
+its synchronizer, and the top's own scan chains run north first and end near
+their ports at the south edge (``SCAN_END``). The lanes' chains still end at
+lane 7, as the RTL links them.
+
 Status
 ------
 

@@ -1,5 +1,5 @@
-Stand-alone hand-off SDCs (draft)
-=================================
+Stand-alone hand-off SDCs
+=========================
 
 The SDCs in the hand-off folders were plain copies of ``constraints/``. Each
 of them sources ``/opt/signoff/sdc.tcl`` and sets its port delays with
@@ -283,15 +283,17 @@ moved accordingly:
 Revision D
 ----------
 
-A top-only revision is added in ``tools/handoff.mk`` with ``D`` in
-``HANDOFF_REVISIONS``, ``HANDOFF_LEVELS_D := bahia_mcf``,
-``HANDOFF_LANE_REVISION_D := C``, its layout and views folders, its two SDCs
-with the C files that they read (``HANDOFF_SDC_D_bahia_mcf_func :=
-$(D_TOP_SDC) $(C_TOP_SDC)`` and the same for shift), a ``final.spef`` line
-like C's and a ``handoff-d`` target. With C's top layout standing in for
-D's, ``make -n handoff-d`` planned the top views and both SDCs from D's
-constraints and C's lane views, and the check planned to read D's top with
-C's lane Liberty.
+D's top is a revision with a top only in ``tools/handoff.mk``
+(``HANDOFF_LEVELS_D := bahia_mcf``, ``HANDOFF_LANE_REVISION_D := C``), so
+its folder holds the top and a user reads the lane from C's folder. On D's
+final layout (run record d_signoff_1) ``make handoff-d`` and the check of
+both files gave:
+
+.. code-block:: text
+
+   build/handoff/D/bahia_mcf/MANIFEST: 9 files
+   hand-off sdc build/handoff/D/bahia_mcf/bahia_mcf_func.sdc: PASS (1956 port delays against clk at u_capture_pass.cap_out[89]$_SDFF_PP0_/CLK; pclk at u_pclk_reset.stage2$_DFF_PN0_/CLK; worst setup 29.7 ps, hold 22.6 ps)
+   hand-off sdc build/handoff/D/bahia_mcf/bahia_mcf_shift.sdc: PASS (1956 port delays against clk at u_capture_pass.cap_out[89]$_SDFF_PP0_/CLK; pclk at u_pclk_reset.stage2$_DFF_PN0_/CLK; worst setup 596.3 ps, hold 22.6 ps)
 
 Not checked
 -----------
@@ -310,5 +312,3 @@ Not checked
   stand on the lane of 17:59 and need ``make handoff-c`` once that ends.
 - The check lists the endpoints without a check in shift mode but does not
   judge them.
-- D has no layout yet, so its lines were tried only in a copy of the make
-  include.

@@ -369,3 +369,33 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0
      - -
      - signoff_clean_5
+   * - D's first layout: floorplan with 28.08/31.32/28.08 um spines
+     - 61dcb13
+     - sign-off FAIL bahia_mcf_d, 28 passed; ir 2.68% VDD over 2.5%
+     - +23.9
+     - 0
+     - +7.2
+     - 1181 tracks, 0 edges short (first global route)
+     - 0
+     - 3,249
+     - d_floorplan_1, d_clock_1, d_drop_1
+   * - D's second layout: spines 21.60/34.56/34.56 um, record run
+     - 11e1594, without the clock leaf swaps
+     - sign-off FAIL bahia_mcf_d, 28 passed; clock slew 60.6 ps at TT over 60; ir 2.36%
+     - +29.0
+     - 0
+     - +8.6
+     - 832 tracks, 0 edges short
+     - 0
+     - 3,183
+     - d_drop_1, d_signoff_1
+   * - D's third layout: two clock leaves on SLVT, release run
+     - f156715
+     - SIGNOFF PASS bahia_mcf_d, release, 30 passed; own checks pass but flat and shift hold at FF (pending)
+     - +29.1
+     - 0
+     - +8.6
+     - 832 tracks, 0 edges short
+     - 0
+     - 3,183
+     - d_signoff_1, d_own_checks_1
