@@ -38,7 +38,7 @@ Results
    * - spares, lane and top (``spares-lane-c``, ``spares-top-c``)
      - PASS; 2.73% and 11.73 um, 3.98% and 26.13 um
    * - routed netlists against C's RTL (``c-equiv-routed``)
-     - lane and top ``Verdict: EQUIVALENT`` (exit 0)
+     - lane and top equivalent (exit 0)
    * - LEF against A's, lane (``lef-compare-lane``)
      - PASS: 125.442 x 98.28 um, 294 pins, 382 shapes on M5
    * - LEF against A's, top (``lef-compare-top``)
