@@ -215,7 +215,8 @@ the same targets in the working build (logs of 21:23 to 22:10 UTC):
        ``-shift``)
    * - the lanes' views against flat timing (``d-view-vs-flat``, added to
        own-d)
-     - still running when this record was written; not judged here
+     - PASS at SS and FF, no timed lane pin's view over 8.0 ps more
+       optimistic than flat
 
 The FF misses stand in signoff/pending (``d_flat_timing``,
 ``d_shift_timing``). The cause is in run record d_clock_1's terms: on the
@@ -232,8 +233,7 @@ Open and not run
 - No timing plant was run beyond D's own misses, which show both targets
   failing with exit 2.
 - The lanes' views against flat timing (``d-view-vs-flat``) are now among
-  D's checks, but their first run on D had not ended when this record was
-  written.
+  D's checks and pass on the final layout; they had no planted input.
 - The top's LEF is not compared with A's, whose outline D does not keep.
 - The equivalence folder of the layout of 18:57 was removed with that
   layout. Its log is kept.
