@@ -51,7 +51,8 @@ sign-off run of both levels and revisions (run record signoff_clean_1).
      - A 32-bit tap write into a 128-bit row without a write mask overwrites
        the other three taps, and a swap can split a read-modify-write.
      - medium
-     - The lane collects the four words of a row and writes with the fourth.
+     - The lane collects the four words of a row and writes the row once all
+       four are in.
        Tap accesses wait while a swap is pending. Order rules in Interface,
        Where requests meet.
      - bench run ``taps``: shuffled word order with read-back, a swap right

@@ -292,8 +292,8 @@ kit has an asynchronous reset, so the registers are reset only on clock
 edges while the reset is asserted.
 
 A reset of one domain leaves the other running. While ``rst_n`` is low,
-``dns_valid`` and ``cap_out`` are 0 and every APB access answers
-``pslverr``. The SRAMs keep their contents over any reset. After ``rst_n``
+``dns_valid`` and ``cap_out`` are 0 from the first rising edge of ``clk`` after
+``rst_n`` falls, and every APB access answers ``pslverr``. The SRAMs keep their contents over any reset. After ``rst_n``
 the block locks again on the next ``smp0_valid``.
 
 Scan and test mode

@@ -105,9 +105,11 @@ Slot timing
 
 Every stream delivers one sample a slot of 8 cycles, and all streams share one
 phase. After ``rst_n`` is released the slot timer waits for the first cycle in
-which ``smp0_valid`` is 1. That cycle is cycle 0 and starts slot 0. From then on
-the timer runs freely, the slot phase of cycle ``n`` is ``n mod 8`` and its slot
-number ``n div 8`` (16 bits, wrapping). Sample ``s`` of stream K is the value at
+which the ``smp0_valid`` port is 1. The earliest cycle that can lock is the one
+that begins at the second rising edge of ``clk`` after ``rst_n`` rises. That
+cycle is cycle 0 and starts slot 0. From then on the timer runs freely, the
+slot phase of cycle ``n`` is ``n mod 8`` and its slot number ``n div 8`` (16
+bits, wrapping). Sample ``s`` of stream K is the value at
 ``smpK_data`` in cycle ``8s`` while ``smpK_valid`` is 1. A valid at any other
 phase is ignored and sets ``STATUS.PHASE_ERR``. Valids before the lock set no
 flag, and in the lock cycle every stream's valid is taken. A stream whose valid is 0 in
@@ -160,7 +162,7 @@ Latency
 
 The chain input register of the lane at chain position ``p`` holds output
 ``(s, o)`` in cycle ``8s + o + 12 + 4p + 8b``, where ``b`` is ``BOARD.LAG``. Every
-hop, from one lane's chain input to the next lane's or to the ``dns`` register,
+hop, from one lane's ``psum_in`` port to the next lane's or to the ``dns`` port,
 takes exactly 4 cycles. ``dns_*`` shows output ``(s, o)`` in cycle
 
 .. code-block:: text
@@ -168,7 +170,8 @@ takes exactly 4 cycles. ``dns_*`` shows output ``(s, o)`` in cycle
    8s + o + 43 + 8b
 
 with ``dns_tag = o``. ``cap_out`` in cycle ``n + 2`` equals ``cap_in`` in cycle
-``n``. While the clk domain is in reset the pass-through registers hold 0.
+``n``. While the clk domain is in reset the pass-through registers hold 0, from
+the first rising edge of ``clk`` after ``rst_n`` falls.
 
 The ``ups`` value present in cycle ``n`` reaches the chain input of position 0
 in cycle ``n + DEPTH + 4``, where ``DEPTH`` is ``BOARD.DEPTH``. For two chained boards whose link carries the
@@ -223,11 +226,14 @@ last board's ``dns_sum``.
 
 ``dns_valid`` follows the valid of the chain's source (``ups_valid`` through
 the alignment buffer, or the first board's own start) and is 0 while ``rst_n``
-is asserted, before the lock, and for 256 cycles after a write to ``CTRL``,
+is asserted (from the first rising edge of ``clk`` after ``rst_n`` falls), before
+the lock, and for 256 cycles after a write to ``CTRL``,
 ``CHAIN``, or ``BOARD`` takes effect.
 
 On the first board (``CTRL.FIRST`` = 1) the chain starts from a zero sum with
-the valid set from the lock on; ``ups_*`` is not used.
+the valid set from the lock on; ``ups_*`` is not used. ``dns_valid`` rises 35
+cycles after the lock, so the outputs of slots ``-1-LAG`` to -1 also leave
+valid, with unspecified sums.
 
 After every lock, ``dns_sum`` of the outputs of slots 0 to 31 is unspecified,
 even where ``dns_valid`` is 1, so a check must not compare it. ``dns_valid``
@@ -242,8 +248,9 @@ edge of ``clk`` after it rises, and the pclk domain likewise with ``presetn``.
 Accesses are 32 bits wide. An address that is not listed, or not a multiple
 of 4, reads 0 and answers ``pslverr``, and a write there has no effect. A write
 to a read-only register has no effect and no error. Read data is 0 whenever
-``pslverr`` is 1. Registers other than the status
-flags and the tap banks live in the clk domain and are reset by ``rst_n``.
+``pslverr`` is 1. Every register but the tap banks lives in the clk domain
+and is reset by ``rst_n``, the status flags included; ``presetn`` resets none.
+Bits that a register does not list read 0 and ignore writes.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -274,20 +281,21 @@ flags and the tap banks live in the clk domain and are reset by ``rst_n``.
    * - 0x0010
      - ``FADE``
      - RW
-     - [15:0] PERIOD in slots (0 stops the timer), [20:16] LAST snapshot
-       index. Reset 0.
+     - [15:0] PERIOD in slots (0: no steps; the counter still counts),
+       [20:16] LAST snapshot index. Reset 0.
    * - 0x0014
      - ``STEP``
      - RW
-     - [15:0] SLOT of a requested snapshot step, [31] PENDING (RO)
+     - [15:0] SLOT of a requested snapshot step, [31] PENDING (RO). Reset 0.
    * - 0x0018
      - ``SWAP``
      - RW
-     - [15:0] SLOT of a requested bank swap, [31] PENDING (RO)
+     - [15:0] SLOT of a requested bank swap, [31] PENDING (RO). Reset 0.
    * - 0x001C
      - ``STATUS``
      - RO, W1C
-     - [0] LOCKED (RO), [1] PHASE_ERR, [2] TAG_ERR (both write 1 to clear)
+     - [0] LOCKED (RO), [1] PHASE_ERR, [2] TAG_ERR (both write 1 to clear).
+       Only a tag whose valid is 1 is compared.
    * - 0x0020
      - ``SLOT``
      - RO
@@ -317,7 +325,8 @@ cannot tell the revisions apart by reading it.
      - ``LANE_FLAGS``
      - RO, W1C
      - [0] MISSING (a slot had no sample), [1] TAG_ERR (the chain input's tag
-       was not the output the lane added)
+       was not the output the lane added). Only a tag whose valid is 1 is
+       compared.
 
 Tap bank words of lane K lie at ``0x8000 + 0x1000 * K + 4 * (row * 4 + tap)``,
 ``row`` = ``snapshot * 8 + output`` (0 to 255), ``tap`` 0 to 3. Each word is
@@ -335,8 +344,9 @@ Where requests meet
    * - Case
      - Outcome
    * - Tap writes of one row
-     - The lane collects the four words of a row in any order and writes the
-       row into the shadow bank with the fourth. A write to another row
+     - The lane collects the four words of a row in any order. A word
+       written again replaces the collected one, and the row is written into
+       the shadow bank once all four taps are in. A write to another row
        starts a new collection and drops the words collected so far. Reading
        a tap word returns the bank's contents, not words still being
        collected.
@@ -354,7 +364,8 @@ Where requests meet
      - ``STEP.SLOT`` is accepted as ``SWAP.SLOT`` is. The snapshot index steps
        at the start of that slot in every lane, ``LAST`` wraps to 0, and a
        step of the fading timer in the same slot makes one step, not two.
-       ``STEP.PENDING`` clears at that slot.
+       ``STEP.PENDING`` clears at that slot. An index above ``LAST`` counts
+       on to 31 and then to 0.
    * - Fading timer
      - At the start of each slot after slot 0 a counter counts up by one. When
        ``PERIOD`` is not 0 and the counter reaches ``PERIOD``, the snapshot
@@ -370,7 +381,9 @@ Where requests meet
    * - Chain or board change in traffic
      - ``CTRL``, ``CHAIN`` and ``BOARD`` act at once in every lane and in the
        crossbar. Outputs in flight are then undefined, so ``dns_valid`` is 0
-       for the following 256 cycles. After that every output is exact.
+       for the following 256 cycles. After that every output is exact. A
+       ``CHAIN`` or ``BOARD`` write can set ``LANE_FLAGS.TAG_ERR`` from the
+       sums in flight; ``STATUS.TAG_ERR`` ignores the 256 cycles.
    * - APB access during a clk reset
      - While ``rst_n`` is asserted every access answers ``pslverr`` and has
        no effect. The first access after the reset ends is served normally.
@@ -460,8 +473,10 @@ while a tap-bank read is outstanding, so the ring carries one request at a
 time and its order is the bus order.
 
 A tap access for the bank that the lane's MACs still read waits in the input
-register until they have left that bank, and then completes as usual. After a
-swap the MACs stay on the old bank for ``4 * chain_pos + 8 * board_lag``
+register until they have left that bank, and then completes as usual. A
+write that only adds a word to the collection does not wait. A tap access
+that arrives in the cycle of ``slot_swap`` may reach either bank; the top
+never sends one then. After a swap the MACs stay on the old bank for ``4 * chain_pos + 8 * board_lag``
 cycles, 148 at most.
 The top never sends such an access, because it holds tap accesses for 24
 slots after a swap, but the lane does not rely on that.

@@ -45,7 +45,7 @@ snapshot's taps for one output, so a bank holds 32 snapshots of 8 outputs. The
 MACs read the active bank every cycle. APB reaches only the shadow bank, so an
 APB access never meets a MAC read on one memory. The tap memory has no write
 mask, so the lane collects the four 32-bit words of a row and writes the row
-with the fourth word.
+once all four are in.
 
 The snapshot index steps under a fading timer (every ``FADE.PERIOD`` slots,
 wrapping after ``FADE.LAST``) or at a requested slot, and the banks swap at a
@@ -108,11 +108,11 @@ Top
 Latency
 -------
 
-A hop from one lane's chain input to the next lane's takes exactly 4 cycles:
+A hop from one lane's ``psum_in`` port to the next lane's takes exactly 4 cycles:
 the lane's input register, the lane's sum register (its output port), the
 top's launch register beside the source and the top's destination register
-beside the destination. The ``dns`` register takes the place of the next
-lane's input, with the saturator's final select in front of it.
+beside the destination. The ``dns`` register takes the place of the top's
+destination register of the next lane, with the saturator's final select in front of it.
 
 A lane at chain position ``p`` therefore adds output ``o`` of slot ``s`` 4p
 cycles after the first lane does. If the lanes shared the top's slot phase, a
