@@ -28,6 +28,7 @@ env_default B1_NETS {
 
 # scan_en stays free in the layout, so that repair also sees the shift paths.
 set ::env(MCF_FREE_SCAN_ENABLE) 1
+set ::env(MCF_INPUT_HOLD_RESERVE) $::env(INPUT_HOLD_RESERVE)
 
 # Floorplan
 # Channels beside and between the lanes (um)
@@ -112,6 +113,11 @@ env_default PORT_CLOCK_ROUTED_LEAD 0
 # setup short once the sign-off extracted the routed wires.
 env_default SETUP_SLACK_MARGIN 25
 env_default HOLD_SLACK_MARGIN 5
+# A level whose constraints read MCF_INPUT_HOLD_RESERVE lower the minimum
+# input delay of their clk inputs by INPUT_HOLD_RESERVE (ps) in every stage
+# of the flow, so that hold repair pads them by that much more. 0 leaves
+# the constraints as they are, as for revisions A to C.
+env_default INPUT_HOLD_RESERVE 0
 
 # Global route
 env_default ROUTING_LAYER_ADJUSTMENT 0.25

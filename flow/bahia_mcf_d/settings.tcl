@@ -35,3 +35,16 @@ env_default BUMP_ALIGN_LANES 1
 # Clock leaves on the routed database (ps at TT), 5 ps inside the sign-off's
 # 60 ps
 env_default ECO_CLOCK_SLEW 55
+
+# Input hold against the lanes' registers
+# The project's flat timing counts port budgets from the mean over every
+# register, the lanes' included. D's LVT tree and the lanes' own RVT trees
+# scale apart between the corners: behind the tree the lanes' registers come
+# -9 to +5 ps before the top's mean at SS and 13 to 18 ps before it at FF.
+# At FF the flat reference then came 9.2 ps before the top's own, and the
+# capture bus, board link and sample inputs missed hold there by up to
+# 1.6 ps (2.05 ps in shift mode). A delay cell at a lane's clock pin moves
+# both corners alike, so closing the gap at FF would put the lanes 10 ps
+# or more after the top at SS, on the paths into the dns register. The
+# inputs get 12 ps more hold instead (D's constraints read it).
+env_default INPUT_HOLD_RESERVE 12
