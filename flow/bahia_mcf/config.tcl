@@ -28,7 +28,6 @@ env_default B1_NETS {
 
 # scan_en stays free in the layout, so that repair also sees the shift paths.
 set ::env(MCF_FREE_SCAN_ENABLE) 1
-set ::env(MCF_INPUT_HOLD_RESERVE) $::env(INPUT_HOLD_RESERVE)
 
 # Floorplan
 # Channels beside and between the lanes (um)
@@ -118,6 +117,7 @@ env_default HOLD_SLACK_MARGIN 5
 # of the flow, so that hold repair pads them by that much more. 0 leaves
 # the constraints as they are, as for revisions A to C.
 env_default INPUT_HOLD_RESERVE 0
+set ::env(MCF_INPUT_HOLD_RESERVE) $::env(INPUT_HOLD_RESERVE)
 
 # Global route
 env_default ROUTING_LAYER_ADJUSTMENT 0.25
