@@ -112,12 +112,11 @@ env_default PORT_CLOCK_ROUTED_LEAD 0
 # setup short once the sign-off extracted the routed wires.
 env_default SETUP_SLACK_MARGIN 25
 env_default HOLD_SLACK_MARGIN 5
-# A level whose constraints read MCF_INPUT_HOLD_RESERVE lower the minimum
-# input delay of their clk inputs by INPUT_HOLD_RESERVE (ps) in every stage
-# of the flow, so that hold repair pads them by that much more. 0 leaves
+# Behind the tree, a level whose constraints read MCF_INPUT_HOLD_RESERVE
+# lowers the minimum input delay of its clk inputs by INPUT_HOLD_RESERVE
+# (ps), so that hold repair pads them by that much more (load.tcl). 0 leaves
 # the constraints as they are, as for revisions A to C.
 env_default INPUT_HOLD_RESERVE 0
-set ::env(MCF_INPUT_HOLD_RESERVE) $::env(INPUT_HOLD_RESERVE)
 
 # Global route
 env_default ROUTING_LAYER_ADJUSTMENT 0.25

@@ -32,6 +32,11 @@ if {$previous_stage eq ""} {
 # Behind the tree the port budgets count from the registers' mean clock
 # arrival, so the constraints are read again once the tree stands.
 proc read_top_constraints {} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set ::env(MCF_INPUT_HOLD_RESERVE) $::env(INPUT_HOLD_RESERVE)
+  } else {
+    set ::env(MCF_INPUT_HOLD_RESERVE) 0
+  }
   read_sdc_strict $::env(SDC_FILE)
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -6,7 +6,7 @@ if {[llength $::env(CORNERS)] != 1} {
   error "a timing view is written with one corner loaded, not $::env(CORNERS)"
 }
 source [file join [file dirname [info script]] config.tcl]
-unset -nocomplain ::env(MCF_INPUT_HOLD_RESERVE)
+set ::env(INPUT_HOLD_RESERVE) 0
 
 set corner [lindex $::env(CORNERS) 0]
 file mkdir $::env(VIEWS_DIR)
