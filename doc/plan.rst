@@ -719,6 +719,17 @@ path window, so D's tree uses LVT buffers. The port-leaf step of C also
 runs again on the first global routes, which gave a port skew of 20.6 ps at
 SS on the final layout against 40.7 ps allowed (run record d_clock_1).
 
+The lanes' own trees are RVT, so against D's LVT tree the lanes' registers
+come about as early as the top's at SS but 13 to 18 ps earlier at FF. A
+delay cell at a lane's clock pin moves both corners alike, so it cannot
+close a gap that grows from SS to FF without putting the lanes, and the
+flat timing's reference with them, well after the top's registers at SS,
+which costs the inputs' setup there as much as a hold buffer would. Counted from
+the mean over every register, the lanes' included, the inputs' hold windows
+at FF are then up to 9 ps shorter than counted from the top's registers, so
+D's layout flow gives the clk data and scan inputs 12 ps more hold than
+their budgets need (``INPUT_HOLD_RESERVE``; run record d_hold_1).
+
 The reset synchronizers and the APB bridge stand in the centre spine on the
 column channel's line, so no lane's reset pin is more than about 250 um from
 its synchronizer, and the top's own scan chains run north first and end near

@@ -44,7 +44,8 @@ env_default ECO_CLOCK_SLEW 55
 # At FF the flat reference then came 9.2 ps before the top's own, and the
 # capture bus, board link and sample inputs missed hold there by up to
 # 1.6 ps (2.05 ps in shift mode). A delay cell at a lane's clock pin moves
-# both corners alike, so closing the gap at FF would put the lanes 10 ps
-# or more after the top at SS, on the paths into the dns register. The
-# inputs get 12 ps more hold instead (D's constraints read it).
+# both corners alike, so closing the gap at FF would put the lanes, and the
+# flat reference with them, 10 ps or more after the top at SS, which costs
+# the inputs' setup there as a hold buffer does. The inputs get 12 ps more
+# hold instead, behind the tree (D's constraints read it).
 env_default INPUT_HOLD_RESERVE 12
