@@ -4,6 +4,7 @@ set previous_stage 4_groute
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join $flow_root flow common reports.tcl]
+keep_port_buffers
 
 # Trees
 # clk enters at the south centre and climbs the centre channel to the spine.

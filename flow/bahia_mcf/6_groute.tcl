@@ -5,6 +5,7 @@ set previous_stage 5_cts
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join $flow_root flow common reports.tcl]
+keep_port_buffers
 
 # Global route
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

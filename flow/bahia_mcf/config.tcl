@@ -117,6 +117,8 @@ env_default HOLD_SLACK_MARGIN 5
 # (ps), so that hold repair pads them by that much more (load.tcl). 0 leaves
 # the constraints as they are, as for revisions A to C.
 env_default INPUT_HOLD_RESERVE 0
+# 1 holds the port buffers from repair behind the tree (load.tcl)
+env_default KEEP_PORT_BUFFERS 0
 
 # Global route
 env_default ROUTING_LAYER_ADJUSTMENT 0.25

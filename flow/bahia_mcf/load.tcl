@@ -67,3 +67,26 @@ proc lanes {} {
   }
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
+
+# Port buffers held from repair
+# buffer_ports gives every switching port a buffer, which sign-off wants.
+# A level that sets KEEP_PORT_BUFFERS marks them dont_touch, so that setup
+# repair behind the tree cannot take one out to gain a few picoseconds.
+proc keep_port_buffers {} {
+  if {!$::env(KEEP_PORT_BUFFERS)} {
+    return
+  }
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]] &&
+        [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  if {!$kept} {
+    error "KEEP_PORT_BUFFERS is set, but no port buffer was found"
+  }
+  puts "port buffers: $kept held from repair"
+}
+

@@ -49,3 +49,7 @@ env_default ECO_CLOCK_SLEW 55
 # the inputs' setup there as a hold buffer does. The inputs get 12 ps more
 # hold instead, behind the tree (D's constraints read it).
 env_default INPUT_HOLD_RESERVE 12
+# With the reserve, setup repair on the global routes took out the port
+# buffers of four capture bus inputs, which the sign-off's electrical check
+# then failed (the clean run of commit 9bde978). D holds them from repair.
+env_default KEEP_PORT_BUFFERS 1
