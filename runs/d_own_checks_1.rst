@@ -222,8 +222,8 @@ The FF misses stand in signoff/pending (``d_flat_timing``,
 ``d_shift_timing``). The cause is in run record d_clock_1's terms: on the
 final layout the top's registers come 3.3 ps after the lanes' at SS and
 17.9 ps after them at FF, since the top's tree is LVT and the lanes' trees
-RVT, and the lane delay cells are sized at SS alone. Sizing them against
-both corners would close the gap; it has not been tried yet.
+RVT, and the lane delay cells are sized at SS alone. A delay cell moves
+both corners alike, so it does not close that gap (run record d_hold_1).
 
 Open and not run
 ----------------
@@ -237,3 +237,12 @@ Open and not run
 - The top's LEF is not compared with A's, whose outline D does not keep.
 - The equivalence folder of the layout of 18:57 was removed with that
   layout. Its log is kept.
+
+Later
+-----
+
+D's layout flow now gives the clk data and scan inputs 12 ps of hold beyond
+their budgets behind the tree, and flat and shift timing pass at FF on the
+rebuilt layout (run record d_hold_1); both pending rows were removed. D's
+own checks on that layout, in the clean run of release 1.2, are in run
+record signoff_clean_6.

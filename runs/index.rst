@@ -399,3 +399,23 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0
      - 3,183
      - d_signoff_1, d_own_checks_1
+   * - D's fourth layout: 12 ps input hold reserve behind the tree
+     - 9bde978 (built first with 00ad25d's scripts behind the tree)
+     - own flat and shift timing pass at FF (hold +5.58, +5.11 ps); sign-off FAIL bahia_mcf_d, 29 passed; electrical: four capture inputs without a port buffer
+     - +17.0
+     - 0
+     - +5.8
+     - 1,347 tracks, 0 edges short
+     - 0
+     - 3,241
+     - d_hold_1, signoff_clean_6
+   * - clean make signoff of A, B1, C and D's top: first try at release 1.2
+     - 9bde978
+     - six sign-off PASS, bahia_mcf_d FAIL (electrical); every own check passed; A, B1 and C byte-identical to release 1.1; 2 h 18 min
+     - +17.0 (D top)
+     - 0
+     - +5.8 (D top)
+     - -
+     - 0
+     - -
+     - signoff_clean_6
