@@ -10,9 +10,9 @@ is the fix. The layout below was built in the working build on 2026-12-23:
 its floorplan, placement and first global route at 07:44 with the scripts
 of commit b9a8237, and its tree, routing and final stages from 07:49 to
 07:58 UTC with those of commit 00ad25d, with C's lane built there at 07:40.
-The clean run of release 1.2 at commit 9bde978 (run record
-signoff_clean_6), which applies the reserve behind the tree only, built the
-same final GDS and netlist byte for byte.
+The clean run of commit 9bde978 (run record signoff_clean_6), which applies
+the reserve behind the tree only, built the same final GDS and netlist byte
+for byte.
 
 Cause
 -----
@@ -139,8 +139,47 @@ hold buffers, where the release run of commit f156715 read +29.1 ps; hold
 +5.8 ps (+8.6 ps there); cell area 3,241.3 um2 and wire length 580,970 um,
 within the record's 2% of runs/signoff.csv.
 
+Port buffers
+------------
+
+The full sign-off of this layout, in the clean run of commit 9bde978,
+failed ``electrical``: ``cap_in[84]``, ``[89]``, ``[98]`` and ``[124]``
+drove logic with no buffer between (run record signoff_clean_6). Setup
+repair behind the tree had taken out their port buffers on the paths that
+the reserve had padded. Commit 559a166 marks the 924 port buffers
+dont_touch in D's tree and global-route stages (``KEEP_PORT_BUFFERS``).
+D's layout was built again from the tree stage on, in the working build at
+12:40 to 12:43 UTC from the same placement (final GDS 9522fd74e1c1, netlist
+baf84be06a54):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Port buffers held
+   * - flow's own timing, final (the reserve counted in)
+     - setup +21.3 ps at SS, hold +23.1 ps at SS and +3.0 ps at FF
+   * - hold buffers, final
+     - 4,874, 2,971 at ports
+   * - cell area, final
+     - 3,188.7 um2
+   * - port skew at SS / FF (flow)
+     - 19.7 / 12.4 ps
+   * - sign-off limited to electrical, slack, clocks and record
+     - all four pass: 13 of 13 electrical items, setup +16.0 ps, hold
+       +8.4 ps
+   * - flat timing
+     - SS setup +25.42 ps, hold +23.07 ps; FF hold +4.66 ps: PASS
+   * - shift timing
+     - SS setup +225.63 ps, hold +23.07 ps; FF hold +3.95 ps (into SI
+       +9.30 ps): PASS
+
 What was not run here
 ---------------------
 
-D's other sign-off checks and own checks were not run on this layout. They
-ran on the release run's layout (run record signoff_clean_6).
+On the layout with the reserve alone, D's other sign-off checks and own
+checks ran in the clean run of commit 9bde978 (run record
+signoff_clean_6). On the layout with the port buffers held, only the four
+sign-off checks and the two timing checks above were run in the working
+build; the clean run of commit 559a166 runs them all (run record
+signoff_clean_7).
