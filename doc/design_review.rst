@@ -296,7 +296,7 @@ layout (C3).
      - medium
      - The top's chains are ordered to end near the south scan ports; the
        reset synchronizers stand in the centre spine.
-     - D's shift timing check (run record d_own_checks_1) and the sign-off's
+     - D's shift timing check (run records d_own_checks_1 and d_hold_1) and the sign-off's
        ``slack`` of ``bahia_mcf_d``, which times ``rst_n`` into every lane
        pin and the lanes' chains to ``scan_out`` (run record d_signoff_1)
    * - D5

@@ -728,7 +728,10 @@ which costs the inputs' setup there as much as a hold buffer would. Counted from
 the mean over every register, the lanes' included, the inputs' hold windows
 at FF are then up to 9 ps shorter than counted from the top's registers, so
 D's layout flow gives the clk data and scan inputs 12 ps more hold than
-their budgets need (``INPUT_HOLD_RESERVE``; run record d_hold_1).
+their budgets need (``INPUT_HOLD_RESERVE``; run record d_hold_1). Its
+port buffers are held from repair behind the tree, since setup repair
+otherwise takes some of them out on the padded inputs, which the sign-off's
+``electrical`` check fails (run record signoff_clean_6).
 
 The reset synchronizers and the APB bridge stand in the centre spine on the
 column channel's line, so no lane's reset pin is more than about 250 um from
