@@ -419,3 +419,13 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0
      - -
      - signoff_clean_6
+   * - clean make signoff of A, B1, C and D's top: release 1.2
+     - 559a166
+     - seven sign-off PASS, C's two and D's as release runs; every own check passed; A, B1 and C byte-identical to release 1.1; 2 h 18 min
+     - +16.0 (D top)
+     - 0
+     - +8.4 (D top)
+     - -
+     - 0
+     - 3,189 (D top)
+     - signoff_clean_7, d_hold_1
