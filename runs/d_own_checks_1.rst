@@ -244,5 +244,5 @@ Later
 D's layout flow now gives the clk data and scan inputs 12 ps of hold beyond
 their budgets behind the tree, and flat and shift timing pass at FF on the
 rebuilt layout (run record d_hold_1); both pending rows were removed. D's
-own checks on that layout, in the clean run of release 1.2, are in run
-record signoff_clean_6.
+own checks in the clean run of release 1.2 are in run record
+signoff_clean_7.
