@@ -22,9 +22,15 @@ module mcf_mac_sum #(
     end
   end
 
+  // Four products at the positive extreme round to exactly +2^18. That one
+  // value is held to 2^18 - 1, so that four boards of eight lanes stay inside
+  // the 24-bit chain sum.
+  localparam logic signed [30:0] TOTAL_LIMIT = 31'sd536870912;
+  localparam logic signed [19:0] CONTRIBUTION_MAX = 20'sd262143;
+
   always_ff @(posedge clk) begin
-    contribution_i <= total_i[30:11];
-    contribution_q <= total_q[30:11];
+    contribution_i <= (total_i >= TOTAL_LIMIT) ? CONTRIBUTION_MAX : total_i[30:11];
+    contribution_q <= (total_q >= TOTAL_LIMIT) ? CONTRIBUTION_MAX : total_q[30:11];
   end
 
 endmodule

@@ -229,8 +229,11 @@ module mcf_registers (
   logic swap_accept;
   logic global_reject;
 
-  assign step_accept   = write_step & ~step_pending & in_window(ring_data[15:0], number);
-  assign swap_accept   = write_swap & ~swap_pending & in_window(ring_data[15:0], number);
+  // SLOT stands still until the lock, so STEP and SWAP are refused before it.
+  // A swap accepted then would wait for a slot that never comes and hold
+  // every later tap-bank access.
+  assign step_accept   = write_step & locked & ~step_pending & in_window(ring_data[15:0], number);
+  assign swap_accept   = write_swap & locked & ~swap_pending & in_window(ring_data[15:0], number);
   assign global_reject = (write_chain & ~chain_valid) | (write_step & ~step_accept) |
                          (write_swap & ~swap_accept);
 
