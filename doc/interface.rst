@@ -27,13 +27,16 @@ One lane's contribution to an output is computed exactly and rounded once:
 
    P_I = sum over taps t of (C_I[t] * X_I[t] - C_Q[t] * X_Q[t])
    P_Q = sum over taps t of (C_I[t] * X_Q[t] + C_Q[t] * X_I[t])
-   contribution = (P + 1024) >>> 11        (per part, arithmetic shift)
+   contribution = min((P + 1024) >>> 11, 2^18 - 1)   (per part, arithmetic shift)
 
-where ``X[t]`` is the history sample that tap ``t`` selects. The contribution is
+where ``X[t]`` is the history sample that tap ``t`` selects. The limit changes
+one value only: four taps at the positive extreme (coefficient -1 on a sample
+of -32768 in both parts) round to exactly +2^18, and give 2^18 - 1 instead.
+The most negative contribution is -(2^18 - 4). The contribution is
 sign-extended to 24 bits and added into the passing sum modulo 2^24, so the
-sums wrap and never saturate inside the chain. One lane contributes at most
-2^18 in magnitude and one board 2^21, so four boards fit the 24-bit range at
-full scale. Only the output saturator of the last board clamps.
+sums wrap and never saturate inside the chain. One lane contributes less than
+2^18 in magnitude and one board less than 2^21, so four boards fit the 24-bit
+range at full scale. Only the output saturator of the last board clamps.
 
 Top ports
 ---------
@@ -352,16 +355,20 @@ Where requests meet
        collected.
    * - Tap access and bank swap
      - A swap is requested by writing ``SWAP.SLOT``. It is accepted when the
-       slot lies 4 to 32767 slots after the newest slot (``SLOT``); otherwise the write
-       answers ``pslverr`` and does nothing, and so does a request while one
-       is pending. Output ``(s, o)`` uses the new bank for every ``s`` from
+       block is locked (``STATUS.LOCKED``) and the slot lies 4 to 32767 slots
+       after the newest slot (``SLOT``). Otherwise the write answers
+       ``pslverr`` and does nothing, and so does a request while one is
+       pending. Before the lock ``SLOT`` does not count, so no swap can be
+       requested, and a tap-bank access goes at once to the shadow bank
+       (bank 1 after ``rst_n``). Output ``(s, o)`` uses the new bank for every ``s`` from
        that slot on, in every lane. ``SWAP.PENDING`` stays 1 until 24 slots
        after the swap, and a tap-bank access made meanwhile waits (``pready``
        low) until it clears, so it reaches the new shadow bank and never meets
        a MAC read. Words collected before the swap complete into the new
        shadow bank.
    * - Snapshot step
-     - ``STEP.SLOT`` is accepted as ``SWAP.SLOT`` is. The snapshot index steps
+     - ``STEP.SLOT`` is accepted as ``SWAP.SLOT`` is, so never before the
+       lock. The snapshot index steps
        at the start of that slot in every lane, ``LAST`` wraps to 0, and a
        step of the fading timer in the same slot makes one step, not two.
        ``STEP.PENDING`` clears at that slot. An index above ``LAST`` counts

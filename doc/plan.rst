@@ -33,8 +33,10 @@ gets half of lane 2's sample 97 added into it. A sample of 1000 + 0j then adds
 
 Coefficients are fractions with 11 fractional bits. The lane's products are
 summed exactly (31 bits) and rounded once, half up, so two half-LSB products
-give 1 and not 0. One lane adds at most 2^18 to a part and one board 2^21, so
-four chained boards fit the 24-bit sum at full scale. Beyond that the sums wrap
+give 1 and not 0. The rounded contribution is then limited to 2^18 - 1, which
+changes only the positive extreme of four full-scale products (exactly +2^18).
+One lane adds less than 2^18 to a part and one board less than 2^21, so four
+chained boards fit the 24-bit sum at full scale. Beyond that the sums wrap
 modulo 2^24. Only the last board's saturator clamps, to 16 bits.
 
 Tap banks
