@@ -226,7 +226,8 @@ d-equiv-routed-top: tools/eqcheck_lane.yaml
 # run on the frozen RTL with the bench.
 CI_OUT := build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := signoff-lane signoff-top lane-place lane-check eqcheck-lane early-lane early-top \
+CI_STEPS := signoff-lane signoff-top bench-b1-lane bench-b1-top bench-c-lane bench-c-top \
+            lane-place lane-check eqcheck-lane early-lane early-top \
             c-lane-place early-c-lane early-c-top early-d-top
 CI_MAKE := $(MAKE) --no-print-directory CHECK_THREADS=$(CHECK_THREADS) SYNTH_THREADS=$(CHECK_THREADS) \
            LANE_PNR_THREADS=$(CHECK_THREADS) TOP_PNR_THREADS=$(CHECK_THREADS)
@@ -257,6 +258,23 @@ ci-signoff-lane:
 
 ci-signoff-top:
 	signoff run signoff/bahia_mcf.toml -j $(CHECK_THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/bahia_mcf
+
+# The shipped revisions' sources and benches: B1's patched copy at 889 ps,
+# and C's at 813 ps with the converter run. D's top has C's sources and
+# bench at C's clock, so its bench run would repeat C's top.
+CI_BENCH_CHECKS := lock,design,bench
+
+ci-bench-b1-lane: b1-rtl b1-tree
+	signoff run signoff/mcf_lane_b1.toml -j $(CHECK_THREADS) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/mcf_lane_b1
+
+ci-bench-b1-top: b1-rtl b1-tree
+	signoff run signoff/bahia_mcf_b1.toml -j $(CHECK_THREADS) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bahia_mcf_b1
+
+ci-bench-c-lane: b1-rtl c-tree
+	signoff run signoff/mcf_lane_c.toml -j $(CHECK_THREADS) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/mcf_lane_c
+
+ci-bench-c-top: b1-rtl c-tree
+	signoff run signoff/bahia_mcf_c.toml -j $(CHECK_THREADS) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bahia_mcf_c
 
 ci-lane-place: lane-place
 
