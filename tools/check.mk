@@ -97,6 +97,36 @@ fourstate-netlist: $(FOURSTATE_NETLIST) $(CELL_MODELS)/models.f
 	$(call run_poppy,fourstate_tb,$(FOURSTATE)/netlist.log,FOURSTATE PASS,\
 	  $(FOURSTATE_BENCH) $(FOURSTATE_NETLIST) $(FOURSTATE_LANE_RTL) $(MACRO_MODELS) -f $(CELL_MODELS)/models.f)
 
+# Planted unknowns
+# Each patch takes the reset off one register whose unknown reaches dns_valid
+# only in traffic. The RTL is copied and patched into the run's folder. A
+# plant passes only when the bench ends on its own count of unknown control
+# outputs, so a failed build, an APB time-out or a pass all fail the target.
+FOURSTATE_PLANTS := dns_select
+
+.PHONY: fourstate-plant $(addprefix fourstate-plant-,$(FOURSTATE_PLANTS))
+
+fourstate-plant: $(addprefix fourstate-plant-,$(FOURSTATE_PLANTS))
+
+$(addprefix fourstate-plant-,$(FOURSTATE_PLANTS)): fourstate-plant-%: $(CELL_MODELS)/models.f
+	rm -rf $(FOURSTATE)/plant_$*
+	mkdir -p $(FOURSTATE)/plant_$*
+	cp -r rtl $(FOURSTATE)/plant_$*/rtl
+	patch -s -p1 -d $(FOURSTATE)/plant_$* < checks/fourstate_plants/$*.patch
+	@log=$(FOURSTATE)/plant_$*/run.log; \
+	if poppy sim --top fourstate_tb $(SIM_FLAGS) $(FOURSTATE_BENCH) \
+	     $(patsubst rtl/%,$(FOURSTATE)/plant_$*/rtl/%,$(TOP_RTL) $(MACRO_MODELS)) -f $(CELL_MODELS)/models.f \
+	     > $$log 2>&1; then \
+	  echo "$*: the four-state run passed on the planted unknown, see $$log"; exit 1; \
+	elif ! grep -q 'unknown control outputs' $$log; then \
+	  grep -v '^ *Time:' $$log | tail -n 20; \
+	  echo "$*: the four-state run stopped without its count of unknown control outputs, see $$log"; exit 1; \
+	else \
+	  grep -m 1 'unknown control output:' $$log; \
+	  grep 'unknown control outputs' $$log; \
+	  echo "$*: the four-state run fails on the planted unknown, as it must"; \
+	fi
+
 # Scan shift through every chain
 # The script traces the chains in the netlist and writes a bench that shifts
 # a random pattern through all of them at once.
