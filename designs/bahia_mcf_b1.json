@@ -31,7 +31,9 @@
       "+test=saturate +seed=8",
       "+test=status +seed=9",
       "+test=low_clamp +seed=10",
-      "+test=gap_delays +seed=11"
+      "+test=gap_delays +seed=11",
+      "+test=swap_before_lock +seed=13",
+      "+test=full_scale +seed=14"
     ]
   },
   "spec": "doc/plan.rst",

@@ -53,10 +53,12 @@ sign-off run of both levels and revisions (run record signoff_clean_1).
      - medium
      - The lane collects the four words of a row and writes the row once all
        four are in.
-       Tap accesses wait while a swap is pending. Order rules in Interface,
-       Where requests meet.
-     - bench run ``taps``: shuffled word order with read-back, a swap right
-       after a write, an access during a pending swap (passes)
+       Tap accesses wait while a swap is pending, and a swap is accepted
+       only after the lock, so a pending swap always comes. Order rules in
+       Interface, Where requests meet.
+     - bench runs ``taps``: shuffled word order with read-back, a swap right
+       after a write, an access during a pending swap; ``swap_before_lock``:
+       refused requests and answered tap accesses before the lock (both pass)
    * - R5
      - An APB write meets a 25 ns clk reset. The pclk side gives up, the clk
        side performs the write later, and its acknowledge completes the next
@@ -136,9 +138,10 @@ sign-off run of both levels and revisions (run record signoff_clean_1).
        defined, so RTL, model and software may disagree.
      - medium
      - Coefficients have 11 fractional bits, the lane's exact sum is rounded
-       once, half up, and the chain wraps modulo 2^24 with headroom for
-       four boards.
-     - bench run ``saturate`` with full-scale values (passes)
+       once, half up, and limited to 2^18 - 1, and the chain wraps modulo
+       2^24 with headroom for four boards.
+     - bench runs ``saturate`` with full-scale values and ``full_scale``
+       with four boards at the positive extreme (both pass)
 
 Closure reviews
 ---------------

@@ -17,6 +17,7 @@ package mcf_model_pkg;
   localparam int SWAP_HOLD_SLOTS = 24;
   localparam int REQUEST_MIN = 4;
   localparam int REQUEST_MAX = 32767;
+  localparam longint CONTRIBUTION_MAX = 262143;
   localparam int FLAG_COUNT = 2 + 2 * LANES;
   localparam int FLAG_SETTLE_CYCLES = 100;
 
@@ -303,6 +304,12 @@ package mcf_model_pkg;
       return valid_sample[lane][number % RING];
     endfunction
 
+    // Four products at the positive extreme round to exactly 2^18, the one
+    // value that the limit changes.
+    function longint limit_contribution(longint part);
+      return part > CONTRIBUTION_MAX ? CONTRIBUTION_MAX : part;
+    endfunction
+
     // One lane's rounded contribution to output (slot, output).
     function bit contribution(int lane, int slot, int output_index,
                               output longint part_i, output longint part_q);
@@ -341,8 +348,8 @@ package mcf_model_pkg;
         sum_i += coef_i * sample_i - coef_q * sample_q;
         sum_q += coef_i * sample_q + coef_q * sample_i;
       end
-      part_i = (sum_i + 1024) >>> 11;
-      part_q = (sum_q + 1024) >>> 11;
+      part_i = limit_contribution((sum_i + 1024) >>> 11);
+      part_q = limit_contribution((sum_q + 1024) >>> 11);
       return 1'b1;
     endfunction
 
@@ -438,16 +445,20 @@ package mcf_model_pkg;
       return 1'b0;
     endfunction
 
+    // A request is refused before the lock, whatever its slot.
+    function bit request_accepted(logic [15:0] target, bit pending, int slot);
+      int distance;
+      if (slot < 0 || pending) return 1'b0;
+      distance = floor_mod(longint'(target) - slot, 65536);
+      return distance >= REQUEST_MIN && distance <= REQUEST_MAX;
+    endfunction
+
     // request acceptance: 1 accepted, 0 refused, -1 depends on timing
     function int request_outcome(logic [15:0] target, bit pending_lo, bit pending_hi, int slot_lo, int slot_hi);
-      int distance_lo;
-      int distance_hi;
       bit accept_lo;
       bit accept_hi;
-      distance_lo = floor_mod(longint'(target) - (slot_lo < 0 ? 0 : slot_lo), 65536);
-      distance_hi = floor_mod(longint'(target) - (slot_hi < 0 ? 0 : slot_hi), 65536);
-      accept_lo = !pending_lo && distance_lo >= REQUEST_MIN && distance_lo <= REQUEST_MAX;
-      accept_hi = !pending_hi && distance_hi >= REQUEST_MIN && distance_hi <= REQUEST_MAX;
+      accept_lo = request_accepted(target, pending_lo, slot_lo);
+      accept_hi = request_accepted(target, pending_hi, slot_hi);
       if (accept_lo && accept_hi) return 1;
       if (!accept_lo && !accept_hi) return 0;
       return -1;

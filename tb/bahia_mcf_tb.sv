@@ -17,6 +17,7 @@ module bahia_mcf_tb;
   // stream data kinds
   localparam int DATA_RANDOM = 0;
   localparam int DATA_FULL_SCALE = 1;
+  localparam int DATA_MOST_NEGATIVE = 2;
 
   // upstream link kinds
   localparam int UPS_IDLE = 0;
@@ -25,12 +26,14 @@ module bahia_mcf_tb;
   localparam int UPS_LARGE = 3;
   localparam int UPS_UPSTREAM = 4;
   localparam int UPS_TARGET = 5;
+  localparam int UPS_CONSTANT = 6;
 
   // tap word kinds
   localparam int TAPS_RANDOM = 0;
   localparam int TAPS_SHORT = 1;
   localparam int TAPS_EDGE = 2;
   localparam int TAPS_FULL_SCALE = 3;
+  localparam int TAPS_MINUS_ONE = 4;
 
   // run settings
   string test_name;
@@ -147,6 +150,7 @@ module bahia_mcf_tb;
   longint wrong_tag_cycle;
   logic [23:0] target_values[$];
   int target_index;
+  logic [47:0] ups_constant_sum;
 
   // last cycle's drive, taken into the model one cycle later
   bit drive_valid [LANES];
@@ -362,6 +366,7 @@ module bahia_mcf_tb;
 
   function automatic logic [31:0] new_sample();
     if (data_mode == DATA_FULL_SCALE) return {full_scale_part(), full_scale_part()};
+    if (data_mode == DATA_MOST_NEGATIVE) return 32'h8000_8000;
     return rand32();
   endfunction
 
@@ -560,6 +565,10 @@ module bahia_mcf_tb;
       UPS_LARGE: begin
         drive_ups_valid = 1'b1;
         drive_ups_sum = {large_part(), large_part()};
+      end
+      UPS_CONSTANT: begin
+        drive_ups_valid = 1'b1;
+        drive_ups_sum = ups_constant_sum;
       end
       UPS_UPSTREAM: begin
         up_cycle = cycle_count - (link_latency - 1) - upstream_lock_cycle;
@@ -1074,6 +1083,7 @@ module bahia_mcf_tb;
     case (kind)
       TAPS_SHORT: return tap_word(random_range(0, 24), random_coef(), random_coef());
       TAPS_FULL_SCALE: return tap_word(random_range(0, 20), full_scale_coef(), full_scale_coef());
+      TAPS_MINUS_ONE: return tap_word(0, -2048, -2048);
       TAPS_EDGE: begin
         slot_in_lane = (row % 8) * macs + tap;
         if (tap < macs && slot_in_lane < edge_delays.size())
@@ -1202,6 +1212,7 @@ module bahia_mcf_tb;
     wrong_tag_request = 1'b0;
     wrong_tag_cycle = -1000;
     target_index = 0;
+    ups_constant_sum = '0;
     blank_open = -1;
     drive_lockable = 1'b0;
     drive_phase_error = 1'b0;
@@ -1255,6 +1266,8 @@ module bahia_mcf_tb;
       "apb_reset": run_apb_reset();
       "saturate": run_saturate();
       "status": run_status();
+      "swap_before_lock": run_swap_before_lock();
+      "full_scale": run_full_scale();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

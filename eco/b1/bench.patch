@@ -234,7 +234,7 @@ model/.
 +  endtask
 --- a/tb/bahia_mcf_tb.sv
 +++ b/tb/bahia_mcf_tb.sv
-@@ -320,6 +320,7 @@
+@@ -324,6 +324,7 @@
               compared, valid_checked, dns_valid_seen, cap_compared);
      $display("APB accesses: %0d served (%0d reads compared), %0d refused in a clk reset, %0d met by a clk reset, %0d dropped by presetn",
               apb_count[0], reads_compared, apb_count[1], apb_count[2], apb_count[3]);
@@ -242,7 +242,7 @@ model/.
      if (error_count == 0 && compared < min_compared) begin
        error_count++;
        $display("BENCH FAIL only %0d dns outputs compared, the run needs %0d", compared, min_compared);
-@@ -1147,6 +1148,7 @@
+@@ -1157,6 +1158,7 @@
    endtask
  
    `include "bahia_mcf_tests.svh"
@@ -250,7 +250,7 @@ model/.
  
    // ------------------------------------------------------------------
    // run selection
-@@ -1236,7 +1238,7 @@
+@@ -1247,7 +1249,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("macs=%d", macs)) macs = 4;
@@ -259,10 +259,10 @@ model/.
      $timeformat(-9, 1, " ns", 0);
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'd2654435761);
      if (random_state == 0) random_state = 32'h1;
-@@ -1255,6 +1257,8 @@
-       "apb_reset": run_apb_reset();
-       "saturate": run_saturate();
+@@ -1268,6 +1270,8 @@
        "status": run_status();
+       "swap_before_lock": run_swap_before_lock();
+       "full_scale": run_full_scale();
 +      "low_clamp": run_low_clamp();
 +      "gap_delays": run_gap_delays();
        default: fail($sformatf("no run named %s", test_name));

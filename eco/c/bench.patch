@@ -248,7 +248,7 @@ eco/b1/rtl.patch and eco/b1/bench.patch.
 +  endtask
 --- a/tb/bahia_mcf_tb.sv
 +++ b/tb/bahia_mcf_tb.sv
-@@ -522,6 +522,7 @@
+@@ -527,6 +527,7 @@
        drive_data[lane] = new_sample();
        if (streams_on && phase == 0 && !smp_quiet) begin
          gap = int'(rand32() % 100) < gap_percent || force_gap_lane == lane;
@@ -256,7 +256,7 @@ eco/b1/rtl.patch and eco/b1/bench.patch.
          drive_valid[lane] = !gap;
        end
      end
-@@ -1149,6 +1150,7 @@
+@@ -1159,6 +1160,7 @@
  
    `include "bahia_mcf_tests.svh"
    `include "bahia_mcf_b1_tests.svh"
@@ -264,8 +264,8 @@ eco/b1/rtl.patch and eco/b1/bench.patch.
  
    // ------------------------------------------------------------------
    // run selection
-@@ -1259,6 +1261,7 @@
-       "status": run_status();
+@@ -1272,6 +1274,7 @@
+       "full_scale": run_full_scale();
        "low_clamp": run_low_clamp();
        "gap_delays": run_gap_delays();
 +      "converter_rate": run_converter_rate();
