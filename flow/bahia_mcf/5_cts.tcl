@@ -55,7 +55,7 @@ report_top_stage 5_cts_tree
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 reserve_bit_zero $::env(BIT_ZERO_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$setup_repair_args
 reserve_bit_zero 0
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)

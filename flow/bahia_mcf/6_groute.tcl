@@ -12,6 +12,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
   $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -congestion_report_file [file join $::env(REPORTS_DIR) 6_groute_congestion.rpt] -verbose
 estimate_parasitics -global_routing
+if {$::env(PORT_REFERENCE_ROUTED)} {
+  read_top_constraints
+}
 report_top_stage 6_groute_first
 
 # Port register clocks on global routes
@@ -39,7 +42,7 @@ global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 reserve_bit_zero $::env(BIT_ZERO_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$setup_repair_args
 reserve_bit_zero 0
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)

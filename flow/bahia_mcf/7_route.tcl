@@ -5,6 +5,7 @@ set previous_stage 6_groute
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join $flow_root flow common reports.tcl]
+keep_port_buffers
 
 # Detailed route
 # Signals stay on M2 to M7, so that M1 carries only the cells' own shapes

@@ -105,6 +105,12 @@ env_default PORT_CLOCK_MAX_CELLS 2
 # The same step again on the first global routes behind the tree (ps); 0
 # leaves it out, as for revisions A to C.
 env_default PORT_CLOCK_ROUTED_LEAD 0
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, on the stage's load before
+# any wire is estimated. 1 reads them again on the first global routes, so
+# that repair there works against the register that the sign-off will pick.
+# 0 leaves it out, as for revisions A and B1 and derivative D.
+env_default PORT_REFERENCE_ROUTED 0
 
 # Repair after the tree (ps)
 # Hold repair keeps the setup margin too. With 10 ps, and none kept by the

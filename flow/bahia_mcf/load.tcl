@@ -70,8 +70,11 @@ proc lanes {} {
 
 # Port buffers held from repair
 # buffer_ports gives every switching port a buffer, which sign-off wants.
-# A level that sets KEEP_PORT_BUFFERS marks them dont_touch, so that setup
-# repair behind the tree cannot take one out to gain a few picoseconds.
+# A level that sets KEEP_PORT_BUFFERS has its setup repairs behind the tree
+# take out no buffer (setup_repair_args), so that none of these goes to gain
+# a few picoseconds. They may still be sized: a port buffer held at its
+# placement size was left driving a long wire into an input register.
+set setup_repair_args {}
 proc keep_port_buffers {} {
   if {!$::env(KEEP_PORT_BUFFERS)} {
     return
@@ -80,13 +83,14 @@ proc keep_port_buffers {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^(input|output)[0-9]+$} [$inst getName]] &&
         [string match BUF* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
+      $inst setDoNotTouch 0
       incr kept
     }
   }
   if {!$kept} {
     error "KEEP_PORT_BUFFERS is set, but no port buffer was found"
   }
-  puts "port buffers: $kept held from repair"
+  set ::setup_repair_args {-skip_buffer_removal}
+  puts "port buffers: $kept kept through setup repair"
 }
 

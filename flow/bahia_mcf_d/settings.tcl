@@ -51,5 +51,12 @@ env_default ECO_CLOCK_SLEW 55
 env_default INPUT_HOLD_RESERVE 12
 # With the reserve, setup repair on the global routes took out the port
 # buffers of four capture bus inputs, which the sign-off's electrical check
-# then failed (the clean run of commit 9bde978). D holds them from repair.
+# then failed (the clean run of commit 9bde978). D keeps them through setup
+# repair, which may still size them.
 env_default KEEP_PORT_BUFFERS 1
+
+# Global route
+# Hold repair on the global routes pads the reserved inputs and leaves their
+# setup about 30 ps short, which the repair on extracted wires behind the
+# detailed route takes back, so D starts the detailed route from -40 ps.
+env_default ROUTE_SETUP_LIMIT -40

@@ -102,6 +102,9 @@ if {[info exists ::env(OUTLINE_DEF)] && $::env(OUTLINE_DEF) ne ""} {
   source [file join $flow_root flow common outline.tcl]
   lassign [dict get [read_def_outline $::env(OUTLINE_DEF)] die] die_x1 die_y1 die_x2 die_y2
   set fixed_core [list [expr {$die_x2 - $die_x1 - 2 * $margin}] [expr {$die_y2 - $die_y1 - 2 * $margin}]]
+} elseif {$::env(DIE_SIZE) ne ""} {
+  lassign $::env(DIE_SIZE) die_width die_height
+  set fixed_core [list [expr {$die_width - 2 * $margin}] [expr {$die_height - 2 * $margin}]]
 }
 
 # Taps depend on the outline, so the outline is found again with the tap
@@ -233,7 +236,7 @@ source $::env(PDN_TCL)
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
-if {[info exists fixed_core]} {
+if {[info exists ::env(OUTLINE_DEF)] && $::env(OUTLINE_DEF) ne ""} {
   place_pins_from_def $::env(OUTLINE_DEF)
 } else {
   place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list [expr {$die_width / 2.0}] $die_height] \

@@ -21,6 +21,10 @@ set ::env(MCF_FREE_SCAN_ENABLE) 1
 
 # Floorplan
 env_default CORE_UTILIZATION 54
+# The die (um) that the cells gave at 54% at RTL freeze. It is kept, so that
+# a later RTL change leaves the lane's footprint and pins, and with them the
+# tops' floorplans, as released. Empty finds the outline from the cells again.
+env_default DIE_SIZE {125.442 98.28}
 # The margin is a whole number of rows (0.27 um) and of M4 tracks
 # (0.048 um), so that the SRAMs, which stand flush with the core edge, have
 # their M4 pins on tracks. Off the tracks the router finds no way into them.
