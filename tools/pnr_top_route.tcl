@@ -7,7 +7,12 @@
 # as in the earlier setup repairs, and the bit-0 margin is kept.
 set_case_analysis 0 [get_ports scan_en]
 reserve_bit_zero $::env(BIT_ZERO_MARGIN)
+set routed_repair_args {}
+if {[llength $setup_repair_args]} {
+  lappend routed_repair_args -repair_args $setup_repair_args
+}
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  {*}$routed_repair_args \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 reserve_bit_zero 0

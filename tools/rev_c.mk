@@ -56,7 +56,7 @@ c-lane-pictures: $(C_LANE_INPUTS)
 C_TOP_MAKE = $(MAKE) --no-print-directory TOP_LAYOUT=$(C_TOP_LAYOUT) TOP_LANE_VIEWS=$(C_LANE_VIEWS) \
              TOP_NETLIST=$(C)/bahia_mcf/synth/bahia_mcf.v TOP_SDC=$(C_TOP_SDC) \
              TOP_LANE_CLOCK=$(C_LANE_LAYOUT)/reports/6_final.metrics TOP_LANE_GDS=$(C_LANE_LAYOUT)/final.gds \
-             TOP_EXTRA_ENV="OUTLINE_DEF=$(abspath $(TOP_LAYOUT))/1_floorplan.def BIT_ZERO_MARGIN=0 PORT_CLOCK_MIN_LEAD=15" \
+             TOP_EXTRA_ENV="OUTLINE_DEF=$(abspath $(TOP_LAYOUT))/1_floorplan.def BIT_ZERO_MARGIN=0 PORT_CLOCK_MIN_LEAD=15 PORT_REFERENCE_ROUTED=1" \
              TOP_POWER_FILE=$(C_TOP_LAYOUT)/power_sources.toml
 
 C_TOP_INPUTS := $(TOP_LAYOUT)/1_floorplan.def $(C)/bahia_mcf/synth/bahia_mcf.v c-lane-views

@@ -16,7 +16,12 @@ D_TOP_MAKE = $(MAKE) --no-print-directory TOP_LAYOUT=$(D_TOP_LAYOUT) TOP_PLAN_FL
              TOP_LANE_VIEWS=$(C_LANE_VIEWS) TOP_NETLIST=$(C)/bahia_mcf/synth/bahia_mcf.v TOP_SDC=$(D_TOP_SDC) \
              TOP_LANE_CLOCK=$(C_LANE_LAYOUT)/reports/6_final.metrics TOP_LANE_GDS=$(C_LANE_LAYOUT)/final.gds \
              TOP_EXTRA_ENV="PLAN_SETTINGS=$(abspath flow/bahia_mcf_d/settings.tcl)" \
-             TOP_POWER_FILE=$(D_POWER_FILE)
+             TOP_PNR_SETTINGS="$(D_PNR_SETTINGS)" TOP_POWER_FILE=$(D_POWER_FILE)
+
+# Setup repair on D's global routes stalled on a scan output whose delay lies
+# mostly inside a lane, with the input ends that it could close left short,
+# so the repair is told to go on to the ends within reach.
+D_PNR_SETTINGS := set_signoff_parts -noise_cures 0; set_opt_config -close_reachable 1
 
 D_TOP_INPUTS := $(C)/bahia_mcf/synth/bahia_mcf.v c-lane-views
 
