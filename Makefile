@@ -72,7 +72,7 @@ SIGNOFF_PHASE_2 := signoff-lane signoff-b1-lane signoff-c-lane own-ab
 SIGNOFF_PHASE_3 := signoff-top signoff-c-top own-d
 SIGNOFF_PHASE_4 := signoff-b1-top signoff-d-top own-c
 
-OWN_A := fourstate scan-shift-lane scan-shift-top targets-lane targets-top \
+OWN_A := fourstate fourstate-plant scan-shift-lane scan-shift-top targets-lane targets-top \
          shift-timing-lane shift-timing-top flat-timing spares-lane spares-top
 OWN_B1 := b1-fourstate b1-scan-shift b1-shift-timing b1-flat-timing b1-equiv-routed \
           spares-lane-b1 spares-top-b1 xor-lane xor-top
