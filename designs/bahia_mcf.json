@@ -29,9 +29,7 @@
       "+test=clk_reset +seed=6",
       "+test=apb_reset +seed=7",
       "+test=saturate +seed=8",
-      "+test=status +seed=9",
-      "+test=swap_before_lock +seed=13",
-      "+test=full_scale +seed=14"
+      "+test=status +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -31,9 +31,7 @@
       "+test=saturate +seed=8",
       "+test=status +seed=9",
       "+test=low_clamp +seed=10",
-      "+test=gap_delays +seed=11",
-      "+test=swap_before_lock +seed=13",
-      "+test=full_scale +seed=14"
+      "+test=gap_delays +seed=11"
     ],
     "instance": "dut.u_lane0"
   },

@@ -32,9 +32,7 @@
       "+test=status +seed=9",
       "+test=low_clamp +seed=10",
       "+test=gap_delays +seed=11",
-      "+test=converter_rate +seed=12",
-      "+test=swap_before_lock +seed=13",
-      "+test=full_scale +seed=14"
+      "+test=converter_rate +seed=12"
     ],
     "instance": "dut.u_lane0"
   },

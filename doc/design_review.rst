@@ -56,9 +56,9 @@ sign-off run of both levels and revisions (run record signoff_clean_1).
        Tap accesses wait while a swap is pending, and a swap is accepted
        only after the lock, so a pending swap always comes. Order rules in
        Interface, Where requests meet.
-     - bench runs ``taps``: shuffled word order with read-back, a swap right
-       after a write, an access during a pending swap; ``swap_before_lock``:
-       refused requests and answered tap accesses before the lock (both pass)
+     - bench run ``taps``: refused requests and answered tap accesses before
+       the lock, shuffled word order with read-back, a swap right after a
+       write, an access during a pending swap (passes)
    * - R5
      - An APB write meets a 25 ns clk reset. The pclk side gives up, the clk
        side performs the write later, and its acknowledge completes the next
@@ -140,8 +140,8 @@ sign-off run of both levels and revisions (run record signoff_clean_1).
      - Coefficients have 11 fractional bits, the lane's exact sum is rounded
        once, half up, and limited to 2^18 - 1, and the chain wraps modulo
        2^24 with headroom for four boards.
-     - bench runs ``saturate`` with full-scale values and ``full_scale``
-       with four boards at the positive extreme (both pass)
+     - bench run ``saturate`` with full-scale values and, in its last phase,
+       four boards at the positive extreme (passes)
 
 Closure reviews
 ---------------

@@ -1266,8 +1266,6 @@ module bahia_mcf_tb;
       "apb_reset": run_apb_reset();
       "saturate": run_saturate();
       "status": run_status();
-      "swap_before_lock": run_swap_before_lock();
-      "full_scale": run_full_scale();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -239,7 +239,8 @@
   endtask
 
   // ------------------------------------------------------------------
-  // taps: row collection, read-back, swaps and refused requests
+  // taps: requests before the lock, row collection, read-back, swaps and
+  // refused requests
 
   // Row 0 is written first. A row address bit stuck at either level then
   // puts one of rows 1, 2, 4 ... 128 on top of row 0, which reads back wrong.
@@ -253,6 +254,70 @@
     apb_read(tap_address(lane, 128, (lane + 1) % TAPS));
   endtask
 
+  localparam int ANSWER_BOUND_CYCLES = 2000;
+
+  longint answered_accesses = 0;
+
+  task automatic watch_answer(longint serial, bit write, logic [15:0] addr);
+    string kind;
+    kind = "read";
+    if (write) kind = "write";
+    wait_cycles(ANSWER_BOUND_CYCLES);
+    if (answered_accesses < serial) begin
+      fail($sformatf("APB %s of %h hangs: no pready within %0d clk cycles", kind, addr, ANSWER_BOUND_CYCLES));
+      stop_requested = 1'b1;
+    end
+  endtask
+
+  // A swap accepted before the lock never fires and holds every tap access.
+  // The APB time-out is 2,000 pclk cycles, so these accesses get a bound of
+  // their own in clk cycles and the run stops as soon as one misses it.
+  task automatic bounded_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                output logic [31:0] rdata);
+    bit error;
+    fork
+      watch_answer(answered_accesses + 1, write, addr);
+    join_none
+    apb(write, addr, wdata, rdata, error);
+    answered_accesses++;
+  endtask
+
+  task automatic refused_before_lock(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    apb(1'b1, addr, data, rdata, error);
+    if (error !== 1'b1)
+      fail($sformatf("write of %h to %h before the lock answered without pslverr", data, addr));
+    apb_read_value(addr, rdata);
+    if (rdata[31] !== 1'b0)
+      fail($sformatf("%h reads %h after a request before the lock, PENDING is set", addr, rdata));
+  endtask
+
+  task automatic requests_before_lock();
+    logic [31:0] rdata;
+    logic [31:0] words[TAPS];
+    note("swap and step requests before the lock");
+    apb_read(ADDR_STATUS);
+    apb_read(ADDR_SLOT);
+    refused_before_lock(ADDR_SWAP, 32'h0000_0004);
+    refused_before_lock(ADDR_STEP, 32'h0000_0004);
+    refused_before_lock(ADDR_SWAP, 32'h0000_0100);
+    refused_before_lock(ADDR_STEP, 32'h0000_7FFF);
+
+    note("tap accesses before the lock go to the shadow bank at once");
+    bounded_access(1'b0, tap_address(0, 0, 0), 32'h0, rdata);
+    for (int tap = 0; tap < TAPS; tap++) begin
+      words[tap] = make_tap(TAPS_SHORT, 0, 0, tap);
+      bounded_access(1'b1, tap_address(0, 0, tap), words[tap], rdata);
+    end
+    for (int tap = 0; tap < TAPS; tap++) begin
+      bounded_access(1'b0, tap_address(0, 0, tap), 32'h0, rdata);
+      if (rdata !== words[tap])
+        fail($sformatf("tap word %h written before the lock reads back %h, not %h",
+                       tap_address(0, 0, tap), rdata, words[tap]));
+    end
+  endtask
+
   task automatic run_taps();
     int target;
     int rows[2];
@@ -264,6 +329,7 @@
     power_up();
     ups_mode = UPS_GARBAGE;
     configure(1'b1, 1'b0, 1, 0, CHAIN_RESET, 0, 0);
+    requests_before_lock();
     start_streams();
     wait_lock();
     program_rows(TAPS_SHORT, 1);
@@ -655,10 +721,43 @@
   endtask
 
   // ------------------------------------------------------------------
-  // saturate: wrapping sums and the last board's clamp
+  // saturate: wrapping sums, the last board's clamp and the positive extreme
+
+  localparam logic [47:0] FULL_SCALE_DNS = {24'h00_0000, 24'h00_7FFF};
+  localparam int FULL_SCALE_SLOTS = 200;
+
+  // Every valid output from a given slot on, against the value itself and
+  // not only the model.
+  task automatic check_full_scale_outputs(int first_slot, int slots, output longint checked);
+    dns_expect_t expected;
+    checked = 0;
+    while (!board.locked || board.newest < first_slot + slots) begin
+      @(negedge clk);
+      if (clk_reset_edge || !board.locked || blank_state(cycle_count) != 0 || dns_valid !== 1'b1) continue;
+      expected = board.expect_dns(int'(cycle_count - lock_cycle));
+      if (expected.slot < first_slot) continue;
+      checked++;
+      if (dns_sum !== FULL_SCALE_DNS)
+        fail($sformatf("full scale: slot %0d output %0d: dns_sum I %0d Q %0d (%h), expected I 0 Q 32767 (%h)",
+                       expected.slot, expected.output_index, signed'(dns_sum[47:24]), signed'(dns_sum[23:0]),
+                       dns_sum, FULL_SCALE_DNS));
+    end
+  endtask
+
+  task automatic expect_no_tag_error();
+    logic [31:0] value;
+    apb_read_value(ADDR_STATUS, value);
+    if (value[2] !== 1'b0) fail($sformatf("STATUS reads %h, TAG_ERR set with every upstream tag aligned", value));
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_read_value(lane_register(lane, OFFSET_FLAGS), value);
+      if (value[1] !== 1'b0)
+        fail($sformatf("LANE_FLAGS of lane %0d reads %h, TAG_ERR set with every upstream tag aligned", lane, value));
+    end
+  endtask
 
   task automatic run_saturate();
     int target;
+    longint checked;
     string names[5];
     watchdog_cycles = 100000;
     min_compared = 5000;
@@ -686,6 +785,36 @@
       $display("outputs at %s before the clamp: %0d", names[index], boundary_hits[index]);
       if (boundary_hits[index] < 10) fail($sformatf("only %0d outputs at %s reached the clamp", boundary_hits[index], names[index]));
     end
+
+    // Eight lanes of four taps of -1 on samples of -32768 add 8 * (2^18 - 1)
+    // to Q, and the upstream Q of 0x60_0000 brings the sum to 2^23 - 8, just
+    // inside the 24-bit range, so the clamp gives +32767. I stays 0. A depth
+    // of 3 puts this board fourth in a chain.
+    note("four boards at the positive extreme");
+    data_mode = DATA_MOST_NEGATIVE;
+    ups_mode = UPS_CONSTANT;
+    ups_constant_sum = {24'h00_0000, 24'h60_0000};
+    apb_read(ADDR_CTRL);
+    apb_write(ADDR_BOARD, {19'b0, 5'd3, 4'b0, 4'd0});
+    apb_read(ADDR_BOARD);
+    program_rows(TAPS_MINUS_ONE, 1);
+
+    // The BOARD write can leave LANE_FLAGS.TAG_ERR set from the sums in
+    // flight, so the flags are cleared once it has settled and TAG_ERR is
+    // checked from there on.
+    wait_cycles(300);
+    clear_all_flags();
+    request_swap(target);
+
+    // The port runs about six slots behind the newest slot, so the outputs
+    // of the last slots are not counted.
+    note("every output of the new bank at full scale");
+    check_full_scale_outputs(target, FULL_SCALE_SLOTS, checked);
+    $display("full scale outputs checked at the port: %0d", checked);
+    if (checked < 8 * (FULL_SCALE_SLOTS - 8))
+      fail($sformatf("only %0d full scale outputs checked at the port", checked));
+    expect_no_tag_error();
+    read_lane_registers();
   endtask
 
   // ------------------------------------------------------------------
@@ -782,172 +911,4 @@
     apb_read(ADDR_BOARD);
     wait_lock();
     wait_slots(50);
-  endtask
-
-  // ------------------------------------------------------------------
-  // swap_before_lock: refused requests and tap accesses before the lock
-
-  localparam int ANSWER_BOUND_CYCLES = 2000;
-
-  longint answered_accesses = 0;
-
-  task automatic watch_answer(longint serial, bit write, logic [15:0] addr);
-    string kind;
-    kind = "read";
-    if (write) kind = "write";
-    wait_cycles(ANSWER_BOUND_CYCLES);
-    if (answered_accesses < serial) begin
-      fail($sformatf("APB %s of %h hangs: no pready within %0d clk cycles", kind, addr, ANSWER_BOUND_CYCLES));
-      stop_requested = 1'b1;
-    end
-  endtask
-
-  // A swap accepted before the lock never fires and holds every tap access.
-  // The APB time-out is 2,000 pclk cycles, so these accesses get a bound of
-  // their own in clk cycles and the run stops as soon as one misses it.
-  task automatic bounded_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
-                                output logic [31:0] rdata);
-    bit error;
-    fork
-      watch_answer(answered_accesses + 1, write, addr);
-    join_none
-    apb(write, addr, wdata, rdata, error);
-    answered_accesses++;
-  endtask
-
-  task automatic refused_before_lock(logic [15:0] addr, logic [31:0] data);
-    logic [31:0] rdata;
-    bit error;
-    apb(1'b1, addr, data, rdata, error);
-    if (error !== 1'b1)
-      fail($sformatf("write of %h to %h before the lock answered without pslverr", data, addr));
-    apb_read_value(addr, rdata);
-    if (rdata[31] !== 1'b0)
-      fail($sformatf("%h reads %h after a request before the lock, PENDING is set", addr, rdata));
-  endtask
-
-  task automatic run_swap_before_lock();
-    int target;
-    logic [31:0] rdata;
-    logic [31:0] words[TAPS];
-    watchdog_cycles = 80000;
-    min_compared = 1200;
-    power_up();
-    ups_mode = UPS_GARBAGE;
-    configure(1'b1, 1'b0, 1, 0, CHAIN_RESET, 0, 0);
-
-    note("swap and step requests before the lock");
-    apb_read(ADDR_STATUS);
-    apb_read(ADDR_SLOT);
-    refused_before_lock(ADDR_SWAP, 32'h0000_0004);
-    refused_before_lock(ADDR_STEP, 32'h0000_0004);
-    refused_before_lock(ADDR_SWAP, 32'h0000_0100);
-    refused_before_lock(ADDR_STEP, 32'h0000_7FFF);
-
-    note("tap accesses before the lock go to the shadow bank at once");
-    bounded_access(1'b0, tap_address(0, 0, 0), 32'h0, rdata);
-    for (int tap = 0; tap < TAPS; tap++) begin
-      words[tap] = make_tap(TAPS_SHORT, 0, 0, tap);
-      bounded_access(1'b1, tap_address(0, 0, tap), words[tap], rdata);
-    end
-    for (int tap = 0; tap < TAPS; tap++) begin
-      bounded_access(1'b0, tap_address(0, 0, tap), 32'h0, rdata);
-      if (rdata !== words[tap])
-        fail($sformatf("tap word %h written before the lock reads back %h, not %h",
-                       tap_address(0, 0, tap), rdata, words[tap]));
-    end
-    program_rows(TAPS_SHORT, 1);
-
-    // Bank 1 was written before the lock, so the swap brings in those taps
-    // and the traffic after it checks where they landed.
-    note("after the lock a swap and a step are accepted");
-    start_streams();
-    wait_lock();
-    apb_read(ADDR_STATUS);
-    request_swap(target);
-    apb_read(ADDR_SWAP);
-    request_step(board.newest + 30);
-    apb_read(ADDR_STEP);
-    wait_slot(target + SWAP_HOLD_SLOTS + 1);
-    apb_read(ADDR_SWAP);
-    apb_read(ADDR_STEP);
-    read_lane_registers();
-    wait_slot(target + 200);
-  endtask
-
-  // ------------------------------------------------------------------
-  // full_scale: the positive extreme in every lane of a last board
-
-  localparam logic [47:0] FULL_SCALE_DNS = {24'h00_0000, 24'h00_7FFF};
-  localparam int FULL_SCALE_SLOTS = 200;
-
-  // Every valid output from a given slot on, against the value itself and
-  // not only the model.
-  task automatic check_full_scale_outputs(int first_slot, int slots, output longint checked);
-    dns_expect_t expected;
-    checked = 0;
-    while (!board.locked || board.newest < first_slot + slots) begin
-      @(negedge clk);
-      if (clk_reset_edge || !board.locked || blank_state(cycle_count) != 0 || dns_valid !== 1'b1) continue;
-      expected = board.expect_dns(int'(cycle_count - lock_cycle));
-      if (expected.slot < first_slot) continue;
-      checked++;
-      if (dns_sum !== FULL_SCALE_DNS)
-        fail($sformatf("full scale: slot %0d output %0d: dns_sum I %0d Q %0d (%h), expected I 0 Q 32767 (%h)",
-                       expected.slot, expected.output_index, signed'(dns_sum[47:24]), signed'(dns_sum[23:0]),
-                       dns_sum, FULL_SCALE_DNS));
-    end
-  endtask
-
-  task automatic expect_no_tag_error();
-    logic [31:0] value;
-    apb_read_value(ADDR_STATUS, value);
-    if (value[2] !== 1'b0) fail($sformatf("STATUS reads %h, TAG_ERR set with every upstream tag aligned", value));
-    for (int lane = 0; lane < LANES; lane++) begin
-      apb_read_value(lane_register(lane, OFFSET_FLAGS), value);
-      if (value[1] !== 1'b0)
-        fail($sformatf("LANE_FLAGS of lane %0d reads %h, TAG_ERR set with every upstream tag aligned", lane, value));
-    end
-  endtask
-
-  // The upstream tags count from the stream origin, which start_streams
-  // moves. Starting where the new origin is a whole number of slots after
-  // the old one keeps the tags in line through the lock, since values driven
-  // up to 7 cycles before it reach position 0 after it.
-  task automatic start_streams_on_tag_phase();
-    do begin
-      @(posedge clk);
-      #(SETTLE_NS);
-    end while (floor_mod(cycle_count + 3 - stream_origin, 8) != 0);
-    stream_origin = cycle_count + 3;
-    streams_on = 1'b1;
-  endtask
-
-  // Eight lanes of four taps of -1 on samples of -32768 add 8 * (2^18 - 1)
-  // to Q, and the upstream Q of 0x60_0000 brings the sum to 2^23 - 8, just
-  // inside the 24-bit range, so the clamp gives +32767. I stays 0.
-  task automatic run_full_scale();
-    int target;
-    longint checked;
-    watchdog_cycles = 60000;
-    min_compared = 1500;
-    power_up();
-    data_mode = DATA_MOST_NEGATIVE;
-    ups_mode = UPS_CONSTANT;
-    ups_constant_sum = {24'h00_0000, 24'h60_0000};
-    configure(1'b0, 1'b1, 0, 3, CHAIN_RESET, 0, 0);
-    program_rows(TAPS_MINUS_ONE, 1);
-    start_streams_on_tag_phase();
-    wait_lock();
-    request_swap(target);
-
-    // The port runs about six slots behind the newest slot, so the outputs
-    // of the last slots are not counted.
-    note("every output of the new bank at full scale");
-    check_full_scale_outputs(target, FULL_SCALE_SLOTS, checked);
-    $display("full scale outputs checked at the port: %0d", checked);
-    if (checked < 8 * (FULL_SCALE_SLOTS - 8))
-      fail($sformatf("only %0d full scale outputs checked at the port", checked));
-    expect_no_tag_error();
-    read_lane_registers();
   endtask

@@ -11,8 +11,7 @@ SIM_BENCH := tb/files.f $(wildcard tb/*.sv) $(wildcard tb/*.svh) $(wildcard mode
 SIM_BIN := $(SIM_BUILD)/obj/Vbahia_mcf_tb
 
 # revision A runs, and the runs that need the B1 RTL
-SIM_RUNS := workload order_step_swap gaps two_board taps clk_reset apb_reset saturate status swap_before_lock \
-            full_scale
+SIM_RUNS := workload order_step_swap gaps two_board taps clk_reset apb_reset saturate status
 SIM_RUNS_B1 := gaps_b1 saturate_b1
 
 SIM_ARGS_workload := +test=workload +seed=1
@@ -26,8 +25,6 @@ SIM_ARGS_apb_reset := +test=apb_reset +seed=7
 SIM_ARGS_saturate := +test=saturate +seed=8
 SIM_ARGS_saturate_b1 := +test=saturate +seed=8 +rev=b1
 SIM_ARGS_status := +test=status +seed=9
-SIM_ARGS_swap_before_lock := +test=swap_before_lock +seed=13
-SIM_ARGS_full_scale := +test=full_scale +seed=14
 
 .PHONY: sim sim-b1 sim-build $(addprefix sim-,$(SIM_RUNS) $(SIM_RUNS_B1))
 
@@ -66,8 +63,8 @@ $(addprefix sim-,$(SIM_RUNS) $(SIM_RUNS_B1)): sim-%: $(SIM_BIN)
 SIM_FAULTS := reset_lag ack_wait swap_before_lock contribution_limit
 SIM_FAULT_RUN_reset_lag := clk_reset
 SIM_FAULT_RUN_ack_wait := apb_reset
-SIM_FAULT_RUN_swap_before_lock := swap_before_lock
-SIM_FAULT_RUN_contribution_limit := full_scale
+SIM_FAULT_RUN_swap_before_lock := taps
+SIM_FAULT_RUN_contribution_limit := saturate
 
 .PHONY: sim-faults $(addprefix sim-fault-,$(SIM_FAULTS))
 

@@ -259,10 +259,10 @@ model/.
      $timeformat(-9, 1, " ns", 0);
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'd2654435761);
      if (random_state == 0) random_state = 32'h1;
-@@ -1268,6 +1270,8 @@
+@@ -1266,6 +1268,8 @@
+       "apb_reset": run_apb_reset();
+       "saturate": run_saturate();
        "status": run_status();
-       "swap_before_lock": run_swap_before_lock();
-       "full_scale": run_full_scale();
 +      "low_clamp": run_low_clamp();
 +      "gap_delays": run_gap_delays();
        default: fail($sformatf("no run named %s", test_name));

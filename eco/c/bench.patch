@@ -264,8 +264,8 @@ eco/b1/rtl.patch and eco/b1/bench.patch.
  
    // ------------------------------------------------------------------
    // run selection
-@@ -1272,6 +1274,7 @@
-       "full_scale": run_full_scale();
+@@ -1270,6 +1272,7 @@
+       "status": run_status();
        "low_clamp": run_low_clamp();
        "gap_delays": run_gap_delays();
 +      "converter_rate": run_converter_rate();
