@@ -484,7 +484,10 @@ needs 11,396 um2 of core at 54%. Its south edge holds the macro row (two tap
 SRAMs and two back-to-back pairs of history SRAMs with three 18 um channels),
 which sets a core of at least 120.9 um width, so the core is 121.3 x 94.0 um.
 A 2.16 um margin puts the SRAM pins on the M4 tracks, and the lane's outline
-is 125.6 x 98.3 um.
+is 125.6 x 98.3 um. The routed lane's die, 125.442 x 98.28 um, has been kept
+since RTL freeze, so that a later RTL change leaves the lane's footprint and
+pins and the tops' floorplans as they are. The lane of the mended RTL fills
+it to 54.13% at the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -730,10 +733,14 @@ which costs the inputs' setup there as much as a hold buffer would. Counted from
 the mean over every register, the lanes' included, the inputs' hold windows
 at FF are then up to 9 ps shorter than counted from the top's registers, so
 D's layout flow gives the clk data and scan inputs 12 ps more hold than
-their budgets need (``INPUT_HOLD_RESERVE``; run record d_hold_1). Its
-port buffers are held from repair behind the tree, since setup repair
+their budgets need (``INPUT_HOLD_RESERVE``; run record d_hold_1). Setup
+repair behind the tree takes out none of its port buffers, since it
 otherwise takes some of them out on the padded inputs, which the sign-off's
-``electrical`` check fails (run record signoff_clean_6).
+``electrical`` check fails (run record signoff_clean_6), but it may size
+them. The board-link inputs are then both D's worst setup paths at SS and
+its worst hold paths at FF in flat timing, so the reserve cannot grow, and
+flat and shift timing miss hold at FF by up to 1.3 ps on them (run record
+rtl_mends_1).
 
 The reset synchronizers and the APB bridge stand in the centre spine on the
 column channel's line, so no lane's reset pin is more than about 250 um from

@@ -429,3 +429,23 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0
      - 3,189 (D top)
      - signoff_clean_7, d_hold_1
+   * - mended RTL laid out again: lanes at the die of RTL freeze, C's port reference read on global routes, D's port buffers sizable and its detailed route from -40 ps
+     - 676440d
+     - sign-off runs limited to the recorded checks pass at all seven levels; D's flat and shift hold at FF miss by 0.03 and 1.29 ps (pending)
+     - +3.9 (D top), +15.1 (C top)
+     - 0
+     - +1.1 (C top)
+     - -
+     - -
+     - 3,460 (D top)
+     - rtl_mends_1
+   * - four-state run in traffic, and B1's and C's benches in CI
+     - 7f96d0d
+     - four-state run passes on A's RTL and netlist, fails on the planted dns select (the earlier bench passed on it)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fourstate_traffic_1
