@@ -52,4 +52,21 @@ CI now also runs lock, design and the bench of mcf_lane_b1, bahia_mcf_b1,
 mcf_lane_c and bahia_mcf_c, each on its patched sources. B1's bench runs at
 889 ps and C's at 813 ps with the converter run, so both are run. D's top
 has C's sources and C's bench at C's clock, and its run would repeat C's
-top. CI's time is given in the README.
+top.
+
+The new step was seen to fail on a bad input. In a copy of the patched
+sources with B1's low clamp of Q put back to -32768, the step of
+``bahia_mcf_c`` failed with SIGNOFF FAIL in 66 s, on four runs, for example:
+
+.. code-block:: text
+
+   fail run/test=low_clamp,seed=10: BENCH FAIL [19084.6 ns, cycle 23474] slot 2837 output 2:
+        dns_sum expected I -32767 Q -32767 (ff8001ff8001) seen I -32767 Q -32768 (ff8001ff8000)
+
+The first CI run with the new steps, at commit cc914ef, failed at
+``bench-b1-lane``: the sign-off's design check allows 12 bench runs a
+configuration, and the two runs added for the RTL mends had made 13 for B1
+and 14 for C (run record rtl_mends_1). With their checks folded into
+``taps`` and ``saturate``, CI passed at commit 5af4cec, all 15 steps in
+13 min 25 s, beside the first phase of a clean ``make signoff`` on the same
+machine. The four new steps took 33 to 40 s each.
