@@ -449,3 +449,13 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - -
      - -
      - fourstate_traffic_1
+   * - clean make signoff of A, B1, C and D's top with the mended RTL: release 1.3
+     - 5af4cec
+     - seven sign-off PASS, C's two and D's as release runs; own checks of A and B1 pass; C's and D's own flat and shift hold at the inputs miss (pending)
+     - +3.9 (D top)
+     - 0
+     - +1.1 (C top)
+     - -
+     - 0
+     - 3,460 (D top)
+     - signoff_clean_8, rtl_mends_1
