@@ -2,8 +2,8 @@ Clean run of make signoff at commit 5af4cec: release 1.3
 ========================================================
 
 ``make signoff SIGNOFF_C_FLAGS=--release`` ran in a fresh clone of commit
-5af4cec with an empty build folder, on 15 cores and 47 GiB, from 18:55 UTC
-on 2026-12-23. It builds and signs off revisions A,
+5af4cec with an empty build folder, on 15 cores and 47 GiB, from 18:55 to
+21:59 UTC on 2026-12-23 (3 h 4 min). It builds and signs off revisions A,
 B1 and C at both levels and derivative D's top, with the mended RTL (run
 record rtl_mends_1), and runs every own check of the four. C's and D's
 sign-off runs are release runs. An earlier start at commit cc914ef was
@@ -36,13 +36,14 @@ fourstate_traffic_1).
        shift timing failed at FF, the rest of D's own checks passed
    * - 4
      - sign-off of B1's and D's tops; beside them the own checks of C
-     - from 20:49
+     - 20:49 to 21:59
      - SIGNOFF PASS bahia_mcf_b1 and bahia_mcf_d (release); C's own flat
-       and shift timing failed, and C's checks after them were still running when this record was written
+       and shift timing failed, every other own check of C passed
 
-The make's closing summary was not yet written when this record was
-committed. Its failed steps can only be own-c and own-d, whose failures
-are listed below.
+The make ended with ``make signoff: failed: own-d own-c`` and exit status 2
+(``own-c: failed: c-shift-timing c-flat-timing``, ``own-d: failed:
+d-shift-timing d-flat-timing``). A's and B1's final GDS match those of the
+working build of run record rtl_mends_1 byte for byte.
 
 Own checks that failed
 ----------------------
