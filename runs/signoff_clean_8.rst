@@ -31,7 +31,7 @@ fourstate_traffic_1).
        checks of A and B1 passed
    * - 3
      - sign-off of A's and C's tops; beside them the own checks of D
-     - 19:44 to 20:45
+     - 19:44 to 20:49
      - SIGNOFF PASS bahia_mcf and bahia_mcf_c (release); D's own flat and
        shift timing failed at FF, the rest of D's own checks passed
    * - 4
