@@ -58,7 +58,9 @@ reserve_bit_zero $::env(BIT_ZERO_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$setup_repair_args
 reserve_bit_zero 0
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+with_hold_cells {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
 detailed_placement
 check_placement
 global_connect

@@ -121,8 +121,16 @@ env_default HOLD_SLACK_MARGIN 5
 # Behind the tree, a level whose constraints read MCF_INPUT_HOLD_RESERVE
 # lowers the minimum input delay of its clk inputs by INPUT_HOLD_RESERVE
 # (ps), so that hold repair pads them by that much more (load.tcl). 0 leaves
-# the constraints as they are, as for revisions A to C.
+# the constraints as they are, as for revisions A and B1.
 env_default INPUT_HOLD_RESERVE 0
+# Cells barred from hold repair alone, on top of DONT_USE_CELLS (load.tcl).
+# A hold buffer on a port path costs its delay at SS in setup for what it
+# gives at FF in hold. In the kit's tables (10 ps input slew, 5.76 fF) a
+# BUFx4 gives 0.54 of its SS delay at FF in RVT and 0.59 in LVT, so LVT
+# buffers pad the same hold for 8% less setup on paths that are all
+# padding. Empty leaves the choice to the repair (RVT buffers), as for
+# revisions A and B1.
+env_default HOLD_REPAIR_DONT_USE {}
 # 1 holds the port buffers from repair behind the tree (load.tcl)
 env_default KEEP_PORT_BUFFERS 0
 

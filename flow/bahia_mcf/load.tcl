@@ -68,6 +68,19 @@ proc lanes {} {
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 
+# Hold repair with the cells of HOLD_REPAIR_DONT_USE barred, and only there
+proc with_hold_cells {script} {
+  set barred $::env(HOLD_REPAIR_DONT_USE)
+  if {[llength $barred]} {
+    set_dont_use $barred
+  }
+  catch {uplevel 1 $script} result options
+  if {[llength $barred]} {
+    unset_dont_use $barred
+  }
+  return -options $options $result
+}
+
 # Port buffers held from repair
 # buffer_ports gives every switching port a buffer, which sign-off wants.
 # A level that sets KEEP_PORT_BUFFERS has its setup repairs behind the tree
