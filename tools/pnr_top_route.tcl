@@ -11,10 +11,14 @@ set routed_repair_args {}
 if {[llength $setup_repair_args]} {
   lappend routed_repair_args -repair_args $setup_repair_args
 }
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  {*}$routed_repair_args \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+# Its hold rounds take the same cells as the earlier hold repairs
+# (HOLD_REPAIR_DONT_USE), which then holds for its setup rounds too.
+with_hold_cells {
+  repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+    {*}$routed_repair_args \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+}
 reserve_bit_zero 0
 unset_case_analysis [get_ports scan_en]
 

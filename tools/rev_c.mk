@@ -53,10 +53,19 @@ c-lane-pictures: $(C_LANE_INPUTS)
 # Top layout
 # The top's lanes are C's, and the dns bit-0 reserve for B1's spare gates is
 # zero, since B1's saturator is in C's RTL.
+# The project's flat and shift timing count the port budgets from the mean
+# over every register, the lanes' included, whose registers come before the
+# top's. With no reserve, C's capture bus and board-link inputs missed hold
+# there at FF by up to 3.2 ps while the sign-off passed. Behind the tree C's
+# inputs get 8 ps of hold reserve (C's constraints read it), hold repair
+# pads with LVT buffers, which give the same hold for less setup at SS, and
+# setup repair keeps the port buffers.
+C_TOP_ENV := BIT_ZERO_MARGIN=0 PORT_CLOCK_MIN_LEAD=15 PORT_REFERENCE_ROUTED=1 \
+             INPUT_HOLD_RESERVE=8 HOLD_REPAIR_DONT_USE=BUF*_ASAP7_75t_R KEEP_PORT_BUFFERS=1
 C_TOP_MAKE = $(MAKE) --no-print-directory TOP_LAYOUT=$(C_TOP_LAYOUT) TOP_LANE_VIEWS=$(C_LANE_VIEWS) \
              TOP_NETLIST=$(C)/bahia_mcf/synth/bahia_mcf.v TOP_SDC=$(C_TOP_SDC) \
              TOP_LANE_CLOCK=$(C_LANE_LAYOUT)/reports/6_final.metrics TOP_LANE_GDS=$(C_LANE_LAYOUT)/final.gds \
-             TOP_EXTRA_ENV="OUTLINE_DEF=$(abspath $(TOP_LAYOUT))/1_floorplan.def BIT_ZERO_MARGIN=0 PORT_CLOCK_MIN_LEAD=15 PORT_REFERENCE_ROUTED=1" \
+             TOP_EXTRA_ENV="OUTLINE_DEF=$(abspath $(TOP_LAYOUT))/1_floorplan.def $(C_TOP_ENV)" \
              TOP_POWER_FILE=$(C_TOP_LAYOUT)/power_sources.toml
 
 C_TOP_INPUTS := $(TOP_LAYOUT)/1_floorplan.def $(C)/bahia_mcf/synth/bahia_mcf.v c-lane-views
