@@ -459,3 +459,13 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0
      - 3,460 (D top)
      - signoff_clean_8, rtl_mends_1
+   * - C's top: 8 ps input hold reserve and LVT hold buffers
+     - 48a76ba
+     - own flat and shift timing pass at FF (hold +4.53, +4.64 ps); limited sign-off setup +34.3, hold +6.2 ps; D's trial with LVT hold buffers passed both but failed the clock slew at TT (not adopted)
+     - +34.3 (C top)
+     - 0
+     - +6.2 (C top)
+     - -
+     - 0 (router)
+     - 3,860 (C top)
+     - c_hold_1

@@ -35,19 +35,19 @@ bahia_mcf_c,bench_converter_msps,153.6
 bahia_mcf_c,bench_msps,153.752
 bahia_mcf_c,bench_traffic_end_ns,28578
 bahia_mcf_c,bench_traffic_start_ns,18822
-bahia_mcf_c,cell_area_um2,3614.73
+bahia_mcf_c,cell_area_um2,3859.52
 bahia_mcf_c,core_area_um2,132492
 bahia_mcf_c,die_area_um2,134194
 bahia_mcf_c,excepted_endpoints,360
 bahia_mcf_c,exceptions,8
-bahia_mcf_c,hold_slack_ns,0.00108
+bahia_mcf_c,hold_slack_ns,0.006208
 bahia_mcf_c,max_delays_ns,0.813
 bahia_mcf_c,period_ns,0.813
-bahia_mcf_c,power_mw,581.073
-bahia_mcf_c,setup_slack_ns,0.015126
+bahia_mcf_c,power_mw,583.086
+bahia_mcf_c,setup_slack_ns,0.034306
 bahia_mcf_c,synth_cells,9856
 bahia_mcf_c,timed_endpoints,19208
-bahia_mcf_c,wire_length_um,665832
+bahia_mcf_c,wire_length_um,676997
 bahia_mcf_d,bench_converter_msps,153.6
 bahia_mcf_d,bench_msps,153.752
 bahia_mcf_d,bench_traffic_end_ns,28578
