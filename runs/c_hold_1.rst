@@ -133,15 +133,18 @@ buffers:
 - d2, reserve 16 ps: the flow ended at +17.5 ps of setup (+1.5 ps for the
   release 1.3 layout), flat timing passed with +6.48 ps of hold at FF and
   shift timing with +6.48 ps, and the sign-off's slack read +25.2 ps and
-  +7.0 ps. Its ``clocks`` check failed: 13 register clock pins of one
-  gated leaf of the alignment buffer (``clknet_leaf_0__04772_``, a BUFx12
-  LVT driving 13 registers) read 72.75 ps of slew at TT, against 60 ps.
-  D's clock leaf selection on the routed layout, which swaps the drivers
-  of leaves over 55 ps at TT to a faster flavour, did not list that leaf.
+  +7.0 ps. Its ``clocks`` check failed: 13 register clock pins read up to
+  72.75 ps of slew at TT, against 60 ps, the worst on one gated leaf of the
+  alignment buffer, ``clknet_leaf_3__04772_``: a BUFx4 driving 7
+  registers over 18.4 fF of wire (OpenSTA at TT on the flow's final
+  parasitics, a probe script that is not kept). D's clock leaf selection
+  on the routed layout listed that leaf (77.5 ps in the flow) and swapped
+  its driver to SLVT, the only change it makes, since a faster flavour
+  keeps footprint and routes; that left 73.9 ps in the flow and 72.75 ps
+  in the sign-off. The leaf's wire is what limits it, so a stronger
+  driver or a split leaf, routed again, would be needed.
 
 D keeps the settings of release 1.3. Its two rows stay in signoff/pending.
-Why the flow's extraction and the sign-off's differ by that much on this
-leaf was not found; a D with LVT hold buffers needs that answered first.
 
 Not run here: the whole sign-off runs and C's other own checks on the new
 layout (the clean run's record has them), a sign-off run of trial c1, and
