@@ -125,7 +125,7 @@ Derivative D: tried, not adopted
 --------------------------------
 
 D misses by less (flat -0.03 ps, shift -1.29 ps at FF), but its board-link
-inputs are also its worst setup paths. Two trials of D's top with LVT hold
+inputs are also its worst setup paths. Three trials of D's top with LVT hold
 buffers:
 
 - d1, D's reserve of 12 ps: setup at SS read -60.8 ps on the global routes
@@ -144,8 +144,17 @@ buffers:
   in the sign-off. The leaf's wire is what limits it, so a stronger
   driver or a split leaf, routed again, would be needed.
 
+- d3, as d2, with a trial step on D's global routes that sized up the
+  drivers of clock leaves whose register clock pins read over 80 ps at SS
+  along the tree's buffer list (scripts not kept): it took
+  ``clkbuf_leaf_3__04772_`` from BUFx4 to BUFx8 (105.7 to 77.9 ps), but
+  could not size the port registers' delay cells of D's routed clock step
+  (BUFx3, 108.7 and 87.8 ps), which are kept at the size that balances
+  their lead, and setup at SS on the global routes fell to -51.5 ps, so the
+  flow stopped there.
+
 D keeps the settings of release 1.3. Its two rows stay in signoff/pending.
 
 Not run here: the whole sign-off runs and C's other own checks on the new
 layout (the clean run's record has them), a sign-off run of trial c1, and
-flat or shift timing of trial d1.
+flat or shift timing of trials d1 and d3.
