@@ -622,6 +622,20 @@ register on a port path leads the top's mean clock arrival by 15 ps or more,
 with one sized buffer at the leaf's driver (design review C3). A's and B1's
 trees are built without this step.
 
+C's lanes' registers come a few picoseconds before the top's (8.8 ps at SS
+and 5.3 ps at FF on the release 1.3 layout), so the inputs' hold counted
+from the mean over every register, the lanes' included, is that much
+shorter than counted from the top's registers, and on that layout flat and
+shift timing missed hold at FF by up to 3.2 ps on capture bus and
+board-link inputs. The capture bus inputs had no hold buffer then, since
+their setup stood at the margin that hold repair keeps. C's layout flow
+gives the clk data and scan inputs 8 ps more hold than their budgets need
+behind the tree (``INPUT_HOLD_RESERVE``, as D), and hold repair pads with
+LVT buffers, which give 0.59 of their SS delay at FF against RVT's 0.54,
+so the same hold costs less setup at SS. Setup repair keeps the port
+buffers, as on D. Flat and shift timing then keep about 4.5 ps of hold at
+FF, for 6.8% more cell area at the top (run record c_hold_1).
+
 SRAM power is the specification's, scaled with the clock to 6.6 mW per
 256x128 and 3.3 mW per 128x64, and the drop limits stay 0.5% in a lane and
 2.5% at the top.
