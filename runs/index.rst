@@ -469,3 +469,13 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0 (router)
      - 3,860 (C top)
      - c_hold_1
+   * - clean make signoff of A, B1, C and D's top with C's input hold reserve: release 1.4
+     - 603a674
+     - seven sign-off PASS, C's two and D's as release runs; own checks of A, B1 and C pass; D's own flat and shift hold at the inputs miss (pending); every layout byte-identical to the working build; 2 h 42 min
+     - +3.9 (D top), +34.3 (C top)
+     - 0
+     - +6.2 (C top)
+     - -
+     - 0
+     - 3,860 (C top)
+     - signoff_clean_9, c_hold_1
