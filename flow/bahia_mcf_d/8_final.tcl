@@ -1,7 +1,7 @@
-# Final stage of derivative D: the clock leaf swaps of 7_eco_select.tcl on the routed database, then the common final views
+# Final stage of derivative D: the clock leaf swaps of 7_eco_select.tcl on its routed database (7_resize.odb), then the common final views
 
 set clock_tree_built 1
-set previous_stage 7_route
+set previous_stage 7_resize
 set common_flow [file join [file dirname [info script]] .. bahia_mcf]
 source [file join $common_flow load.tcl]
 source [file join $common_flow reports.tcl]
@@ -19,7 +19,7 @@ while {[gets $stream line] >= 0} {
   lassign $line name master target
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-    error "clock leaf $name is not a $master in 7_route.odb"
+    error "clock leaf $name is not a $master in 7_resize.odb"
   }
   set new_master [[ord::get_db] findMaster $target]
   if {$new_master eq "NULL"} {

@@ -32,8 +32,11 @@ env_default PORT_CLOCK_ROUTED_LEAD 10
 env_default BUMP_FILL 1
 env_default BUMP_ALIGN_LANES 1
 
-# Clock leaves on the routed database (ps at TT), 5 ps inside the sign-off's
-# 60 ps
+# Clock leaves on the routed database (ps at TT): drivers of leaves over
+# ECO_RESIZE_SLEW are sized up and routed again, and those still over
+# ECO_CLOCK_SLEW, 5 ps inside the sign-off's 60 ps, take a faster flavour
+# (7_eco_select.tcl)
+env_default ECO_RESIZE_SLEW 50
 env_default ECO_CLOCK_SLEW 55
 
 # Input hold against the lanes' registers
@@ -46,9 +49,14 @@ env_default ECO_CLOCK_SLEW 55
 # 1.6 ps (2.05 ps in shift mode). A delay cell at a lane's clock pin moves
 # both corners alike, so closing the gap at FF would put the lanes, and the
 # flat reference with them, 10 ps or more after the top at SS, which costs
-# the inputs' setup there as a hold buffer does. The inputs get 12 ps more
-# hold instead, behind the tree (D's constraints read it).
-env_default INPUT_HOLD_RESERVE 12
+# the inputs' setup there as a hold buffer does. The inputs get more hold
+# instead, behind the tree (C's constraints, which D's read, take it). With
+# 12 ps and RVT hold buffers flat and shift timing still missed at FF by up
+# to 1.29 ps on the board-link inputs, whose setup at SS was D's worst. LVT
+# hold buffers give the same hold for about 8% less setup, and with them
+# 16 ps left both checks +6.5 ps at FF (run record c_hold_1).
+env_default INPUT_HOLD_RESERVE 16
+env_default HOLD_REPAIR_DONT_USE {BUF*_ASAP7_75t_R}
 # With the reserve, setup repair on the global routes took out the port
 # buffers of four capture bus inputs, which the sign-off's electrical check
 # then failed (the clean run of commit 9bde978). D keeps them through setup
