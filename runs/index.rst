@@ -479,3 +479,13 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0
      - 3,860 (C top)
      - signoff_clean_9, c_hold_1
+   * - D's top: 16 ps input hold reserve, LVT hold buffers, clock leaves sized up on the routed database
+     - d921429
+     - own flat and shift timing pass at FF (hold +6.48 ps); sign-off limited to size, placement, routing, power, slack, constrained, exceptions, clocks and electrical passes; whole sign-off and other own checks not run
+     - +13.1 (D top)
+     - 0
+     - +7.0 (D top)
+     - -
+     - 0 (router)
+     - 3,436 (D top)
+     - d_hold_2, c_hold_1

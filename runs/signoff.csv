@@ -52,19 +52,19 @@ bahia_mcf_d,bench_converter_msps,153.6
 bahia_mcf_d,bench_msps,153.752
 bahia_mcf_d,bench_traffic_end_ns,28578
 bahia_mcf_d,bench_traffic_start_ns,18822
-bahia_mcf_d,cell_area_um2,3460.2
+bahia_mcf_d,cell_area_um2,3436.11
 bahia_mcf_d,core_area_um2,135160
 bahia_mcf_d,die_area_um2,136831
 bahia_mcf_d,excepted_endpoints,360
 bahia_mcf_d,exceptions,8
-bahia_mcf_d,hold_slack_ns,0.008713
+bahia_mcf_d,hold_slack_ns,0.007018
 bahia_mcf_d,max_delays_ns,0.813
 bahia_mcf_d,period_ns,0.813
-bahia_mcf_d,power_mw,577.446
-bahia_mcf_d,setup_slack_ns,0.003936
+bahia_mcf_d,power_mw,577.549
+bahia_mcf_d,setup_slack_ns,0.013067
 bahia_mcf_d,synth_cells,9856
 bahia_mcf_d,timed_endpoints,19208
-bahia_mcf_d,wire_length_um,612315
+bahia_mcf_d,wire_length_um,624229
 mcf_lane,bench_msps,140.607
 mcf_lane,bench_traffic_end_ns,31969.4
 mcf_lane,bench_traffic_start_ns,21301.4
