@@ -1,5 +1,5 @@
 Derivative D, input hold with LVT hold buffers and resized clock leaves
-======================================================================
+=======================================================================
 
 Release 1.4 left D's top unsigned: the project's flat timing missed hold at
 FF by 0.03 ps and its shift timing by 1.29 ps on board-link inputs, whose
