@@ -299,8 +299,8 @@ layout (C3).
      - medium
      - The top's chains are ordered to end near the south scan ports; the
        reset synchronizers stand in the centre spine.
-     - D's shift timing check (run records d_own_checks_1 and d_hold_1) and the sign-off's
-       ``slack`` of ``bahia_mcf_d``, which times ``rst_n`` into every lane
+     - D's shift timing check (pass; run records d_own_checks_1 and
+       signoff_clean_10) and the sign-off's ``slack`` of ``bahia_mcf_d``, which times ``rst_n`` into every lane
        pin and the lanes' chains to ``scan_out`` (run record d_signoff_1)
    * - D5
      - The bridge was placed in the centre spine in one place and at the

@@ -746,15 +746,26 @@ flat timing's reference with them, well after the top's registers at SS,
 which costs the inputs' setup there as much as a hold buffer would. Counted from
 the mean over every register, the lanes' included, the inputs' hold windows
 at FF are then up to 9 ps shorter than counted from the top's registers, so
-D's layout flow gives the clk data and scan inputs 12 ps more hold than
-their budgets need (``INPUT_HOLD_RESERVE``; run record d_hold_1). Setup
+D's layout flow gives the clk data and scan inputs 16 ps more hold than
+their budgets need (``INPUT_HOLD_RESERVE``; run records d_hold_1 and
+d_hold_2), and hold repair pads with LVT buffers, which give the same hold
+for about 8% less setup at SS than RVT ones (as on C, above). Setup
 repair behind the tree takes out none of its port buffers, since it
 otherwise takes some of them out on the padded inputs, which the sign-off's
 ``electrical`` check fails (run record signoff_clean_6), but it may size
 them. The board-link inputs are then both D's worst setup paths at SS and
-its worst hold paths at FF in flat timing, so the reserve cannot grow, and
-flat and shift timing miss hold at FF by up to 1.3 ps on them (run record
-rtl_mends_1).
+its worst hold paths at FF in flat timing, which keeps +3.5 ps of setup at
+SS and +6.5 ps of hold at FF on them; shift timing keeps +6.5 ps of hold at
+FF (run record signoff_clean_10).
+
+The sign-off holds register clock pins to 60 ps of slew at TT, a corner
+that the flow does not repair at. On the routed database D's clock leaf
+stage therefore sizes up, by two LVT sizes, each leaf driver whose register
+clock pins read over 50 ps at TT, legalizes it and routes the touched nets
+again; a leaf still over 55 ps then takes the next faster threshold flavour
+of its driver, whose footprint and pins are the same. On the released
+layout six leaves were sized, the worst register clock pin read 48.0 ps at
+TT, and no flavour was swapped (run record d_hold_2).
 
 The reset synchronizers and the APB bridge stand in the centre spine on the
 column channel's line, so no lane's reset pin is more than about 250 um from

@@ -489,3 +489,13 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0 (router)
      - 3,436 (D top)
      - d_hold_2, c_hold_1
+   * - clean make signoff of A, B1, C and D's top with D's input hold reserve, LVT hold buffers and sized clock leaves: release 1.5
+     - e09499a
+     - seven sign-off PASS, C's two and D's as release runs; every own check of A, B1, C and D passes; every layout byte-identical to the working build; 3 h 02 min
+     - +13.1 (D top)
+     - 0
+     - +7.0 (D top)
+     - -
+     - 0
+     - 3,436 (D top)
+     - signoff_clean_10, d_hold_2
