@@ -378,7 +378,8 @@ c_own_checks_1), and its grid and bump feed points are A's
      - 153.6 MS/s, about one slot in 1,015 without a sample; never more than
        one sample a slot
    * - power
-     - a lane 69.45 mW on the workload, an upper bound (see Power)
+     - a lane 69.2 mW on the workload in the sign-off of release 1.5, an
+       upper bound (see Power; run record signoff_clean_10)
    * - timing views
      - C's own; timed through them, the top is at most 1.58 ps more
        optimistic than flat timing at any lane pin at SS and FF (run record
@@ -393,17 +394,17 @@ delays are C's, and its lanes are C's signed lane, so a D top takes C's
 lane views (``build/handoff/C/mcf_lane``). ``make handoff`` writes D's top
 views to ``build/handoff/D/bahia_mcf``.
 
-.. list-table:: D's outline (from D's LEF view)
+.. list-table:: D's outline (from D's LEF view, release 1.5)
    :header-rows: 1
 
    * - Level
      - Width x height (um)
      - Signal pins
    * - ``bahia_mcf_d`` (module ``bahia_mcf``)
-     - 271.296 x 501.120
+     - 271.296 x 504.360
      - 982, on M4 (west and east), M5 and M7 (south)
 
-.. list-table:: D's pins by edge (from D's LEF view)
+.. list-table:: D's pins by edge (from D's LEF view, release 1.5)
    :header-rows: 1
    :widths: 14 44 42
 
@@ -412,46 +413,47 @@ views to ``build/handoff/D/bahia_mcf``.
      - Position (um from the south-west corner)
    * - west
      - ``cap_in[127:0]``; ``cap_in[255:128]``
-     - y 1.0 to 13.2; y 487.8 to 500.0
+     - y 1.0 to 13.2; y 491.1 to 503.3
    * - west
      - ``smp0_data`` .. ``smp3_data``
-     - y 88.4 to 91.4, 107.9 to 110.8, 134.4 to 137.3, 153.7 to 156.6
+     - y 86.7 to 89.7, 107.9 to 110.9, 127.9 to 130.9, 148.8 to 151.8
    * - west
      - ``smp0_valid`` .. ``smp3_valid``
-     - y 226.9 to 227.2
+     - y 220.5 to 220.8
    * - west
      - ``ups_sum``, ``ups_tag``, ``ups_valid``
-     - y 248.2 to 253.1
+     - y 243.0 to 247.9
    * - west
      - ``smp4_valid`` .. ``smp7_valid``
-     - y 273.9 to 274.1
+     - y 270.7 to 271.0
    * - west
      - ``smp4_data`` .. ``smp7_data``
-     - y 344.3 to 347.3, 362.9 to 365.9, 390.4 to 393.4, 409.6 to 412.6
+     - y 342.7 to 345.7, 359.9 to 362.9, 393.6 to 396.6, 411.2 to 414.2
    * - east
      - ``dns_sum``, ``dns_tag``, ``dns_valid``
-     - y 242.7 to 247.5, facing ``ups`` for a chained board
+     - y 238.9 to 243.8, facing ``ups`` for a chained board
    * - east
      - ``cap_out[127:0]``; ``cap_out[255:128]``
-     - y 1.0 to 13.2; y 487.8 to 500.0
+     - y 1.0 to 13.2; y 491.1 to 503.3
    * - south
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``
-     - x 135.7, 134.4, 132.2, 132.6
+     - x 135.7, 132.2, 132.0, 132.4
    * - south
      - APB (``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``,
        ``prdata``, ``pready``, ``pslverr``)
-     - x 106.1 to 137.4
+     - x 106.0 to 137.4
    * - south
      - ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
-     - x 105.8 to 165.7
+     - x 105.7 to 165.7
 
 Power reaches D through 112 bumps (56 VDD, 56 VSS) on A's 35 um
 checkerboard with 16 um pads, 8 columns from x 13.15 um and 14 rows from
-y 18.76 um, listed with their feed points in
+y 31.84 um, listed with their feed points in
 ``signoff/bahia_mcf_d_power.toml``. The grid is A's recipe: M8 straps of
 0.62 um at 3.24 um per rail and M9 straps of 1.16 um at 4.32 um. At
-577.2 mW on the workload (an upper bound, see Power) the sign-off read
-2.29% drop on VDD and 2.36% on VSS against 2.5% (run record d_signoff_1).
+577.5 mW on the workload (an upper bound, see Power) the sign-off read
+2.28% drop on VDD and 2.35% on VSS against 2.5% (run record
+signoff_clean_10).
 Every lane row's middle lies under a row of pads, and a chip floorplan that
 moves D's bumps should keep that, since the first floorplan, with one lane
 row 16.6 um from a pad row, read 2.68% (run record d_drop_1).

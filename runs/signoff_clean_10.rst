@@ -96,6 +96,12 @@ views nor the top's own views read any timed pin more than 8 ps more
 optimistically than flat timing. D's flat setup at SS, +3.53 ps, is on
 the board-link inputs whose hold the reserve pads.
 
+The sign-off's drop check of D read 2.28% on VDD (16 mV in lane 3) and
+2.35% on VSS (16.5 mV in lane 6). D's outline and pin positions in
+doc/integration.rst, Derivative D, are read from this run's hand-off LEF
+view (build/handoff/D/bahia_mcf/bahia_mcf.lef, 271.296 x 504.36 um, 982
+signal pins: 572 on M4 west, 308 on M4 east, 64 on M5 and 38 on M7 south).
+
 C's own checks gave the figures of release 1.4: flat timing at SS setup
 +23.53 ps and hold +8.90 ps, at FF hold +4.53 ps; shift timing hold +8.48 ps
 at SS and +4.64 ps at FF.
