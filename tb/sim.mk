@@ -60,11 +60,13 @@ $(addprefix sim-,$(SIM_RUNS) $(SIM_RUNS_B1)): sim-%: $(SIM_BIN)
 # Planted faults, each with the run that must fail on it. The fault is
 # patched into a copy of the RTL and built into its own folder. A failed build,
 # or a run that ends without a BENCH FAIL line, fails the target.
-SIM_FAULTS := reset_lag ack_wait swap_before_lock contribution_limit
+SIM_FAULTS := reset_lag ack_wait swap_before_lock contribution_limit tag_flag_reset missing_flag_reset
 SIM_FAULT_RUN_reset_lag := clk_reset
 SIM_FAULT_RUN_ack_wait := apb_reset
 SIM_FAULT_RUN_swap_before_lock := taps
 SIM_FAULT_RUN_contribution_limit := saturate
+SIM_FAULT_RUN_tag_flag_reset := status
+SIM_FAULT_RUN_missing_flag_reset := status
 
 .PHONY: sim-faults $(addprefix sim-fault-,$(SIM_FAULTS))
 
