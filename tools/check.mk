@@ -256,7 +256,7 @@ d-equiv-routed-top: tools/eqcheck_lane.yaml
 # run on the frozen RTL with the bench.
 CI_OUT := build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := signoff-lane signoff-top bench-b1-lane bench-b1-top bench-c-lane bench-c-top \
+CI_STEPS := signoff-lane signoff-top sim-faults bench-b1-lane bench-b1-top bench-c-lane bench-c-top \
             lane-place lane-check eqcheck-lane early-lane early-top \
             c-lane-place early-c-lane early-c-top early-d-top
 CI_MAKE := $(MAKE) --no-print-directory CHECK_THREADS=$(CHECK_THREADS) SYNTH_THREADS=$(CHECK_THREADS) \
@@ -293,6 +293,11 @@ ci-signoff-top:
 # and C's at 813 ps with the converter run. D's top has C's sources and
 # bench at C's clock, so its bench run would repeat C's top.
 CI_BENCH_CHECKS := lock,design,bench
+
+# The bench on each planted fault of tb/faults, three builds at a time; the
+# step passes only when every fault makes its run fail.
+ci-sim-faults:
+	$(MAKE) --no-print-directory -j 3 sim-faults SIM_BUILD=$(CI_OUT)/bench SIM_JOBS=2
 
 ci-bench-b1-lane: b1-rtl b1-tree
 	signoff run signoff/mcf_lane_b1.toml -j $(CHECK_THREADS) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/mcf_lane_b1
