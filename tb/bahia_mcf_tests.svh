@@ -832,9 +832,9 @@
 
   // The sticky flags of STATUS and of every lane, read with their expected
   // values written out, since after a clk reset the model leaves the flags
-  // unchecked until they are cleared. With set at 1, lane 0's TAG_ERR,
-  // STATUS.TAG_ERR and every lane's MISSING must read 1; with set at 0,
-  // every flag must read 0.
+  // unchecked until they are cleared. With set at 1, STATUS.TAG_ERR and
+  // every lane's MISSING and TAG_ERR must read 1; with set at 0, these and
+  // STATUS.PHASE_ERR must read 0.
   task automatic expect_sticky_flags(bit set, string when);
     logic [31:0] value;
     apb_read_value(ADDR_STATUS, value);
@@ -842,9 +842,8 @@
       fail($sformatf("STATUS reads %h %s, expected TAG_ERR %0d%s", value, when, set, set ? "" : " and PHASE_ERR 0"));
     for (int lane = 0; lane < LANES; lane++) begin
       apb_read_value(lane_register(lane, OFFSET_FLAGS), value);
-      if (set ? (value[0] !== 1'b1 || (lane == 0 && value[1] !== 1'b1)) : value[1:0] !== 2'b00)
-        fail($sformatf("LANE_FLAGS of lane %0d reads %h %s, expected MISSING %0d%s", lane, value, when, set,
-                       set ? (lane == 0 ? " and TAG_ERR 1" : "") : " and TAG_ERR 0"));
+      if (value[1:0] !== {2{set}})
+        fail($sformatf("LANE_FLAGS of lane %0d reads %h %s, expected MISSING and TAG_ERR %0d", lane, value, when, set));
     end
   endtask
 
@@ -930,8 +929,8 @@
     wait_lock();
     wait_slots(50);
 
-    // The clk reset has put lane 0 at the head of the chain, so the wrong
-    // tag sets its TAG_ERR. The streams then stop, and every lane misses
+    // The wrong tag is the chain input of every lane in turn, so it sets
+    // every lane's TAG_ERR. The streams then stop, and every lane misses
     // samples until the reset. With no sample the board does not lock again,
     // so no tag check and no slot runs between the reset and the reads.
     note("a clk reset clears the sticky flags that are set");
