@@ -77,9 +77,12 @@ from = ["u_apb_bridge.command_addr", "u_apb_bridge.command_write", "u_apb_bridge
         "u_apb_bridge.answer_data", "u_apb_bridge.answer_error"]
 reason = "the access and its answer are held from before the request or acknowledge rises until it falls, and are read only behind the synchronized handshake"
 
-# The status run reads TAG_ERR of the lane at the chain's head, which its
-# order decides. This seed puts lane 3 there, where C's draw holds the flag
-# stuck at 0 (mutant 25). The bench allows twelve runs, so it stands apart.
+# The status run's wrong-tag case reads TAG_ERR of the lane at the chain's
+# head, which its order decides. This seed puts lane 3 there, where C's draw
+# holds the flag stuck at 0 (mutant 25). The run's last case, which reads
+# every lane's TAG_ERR before and after a clk reset, catches that mutant
+# in the design's own runs as well. The bench allows twelve runs, so this run
+# stands apart.
 [[extra_bench]]
 top = "bahia_mcf_tb"
 files = ["build/c/tree/model/mcf_model_pkg.sv", "build/c/tree/tb/bahia_mcf_tb.sv"]
