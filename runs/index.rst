@@ -499,3 +499,13 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - 0
      - 3,436 (D top)
      - signoff_clean_10, d_hold_2
+   * - the status run's case that a clk reset clears the sticky flags, and the two flag faults planted
+     - b86e20d
+     - the status run fails on each planted flag fault, as the run before the case did not; make sim, b1-sim, c-sim and sim-faults pass; C's top mutant 25 caught by the design's own bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - flag_reset_1
