@@ -509,3 +509,13 @@ SRAMs or lanes. A dash marks a figure that the stage does not give.
      - -
      - -
      - flag_reset_1
+   * - clean make signoff of A, B1, C and D's top with the bench's flag reset case: release 1.6
+     - 1e4861c
+     - seven sign-off PASS, C's two and D's as release runs; every own check of A, B1, C and D passes; every layout byte-identical to release 1.5's; C's and D's top mutant 25 caught by the own bench; 2 h 19 min
+     - +13.1 (D top)
+     - 0
+     - +7.0 (D top)
+     - -
+     - 0
+     - 3,436 (D top)
+     - signoff_clean_11, flag_reset_1
